@@ -40,12 +40,14 @@ module sample_gearbox (
   logic        wide_valid;
   logic [39:0] wide_samples;
   logic [7:0]  wide_tag;
-  logic [39:1] wide_time;
+  logic [37:0] wide_group;
+  logic        wide_odd;
   logic        wide_take;
 
   logic [30:0] block_chosen;
   logic [10:0] tag_times_five;
-  logic [39:1] word_time;
+  logic [9:0]  tag_group;
+  logic [37:0] word_group;
 
   // Sample buffer
   logic [63:0] buffer;
@@ -107,11 +109,16 @@ module sample_gearbox (
     end
   end
 
-  // Word time, kept without its bit 0 because ten samples a cycle make it even.
-  // A tag above the time base's low byte belongs to the previous block of 256 cycles.
+  // Word time in units of two samples, since ten samples a cycle make it even:
+  // block_chosen * 256 + tag_times_five. A tag above the time base's low byte
+  // belongs to the previous block of 256 cycles. The word's first whole group
+  // is the time divided by four, rounded up (an odd cycle starts mid-group);
+  // the rounding is added to the tag's part alone, which is below 1024, before
+  // the block's part, so that this register's input is no deeper than the time.
   assign block_chosen   = (word[47:40] <= snap_low) ? snap_block : snap_block_before;
   assign tag_times_five = {1'b0, word[47:40], 2'd0} + {3'd0, word[47:40]};
-  assign word_time      = {block_chosen + {28'd0, tag_times_five[10:8]}, tag_times_five[7:0]};
+  assign tag_group      = tag_times_five[10:1] + {9'd0, tag_times_five[0]};
+  assign word_group     = {block_chosen + {28'd0, tag_group[9:7]}, tag_group[6:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,7 +134,8 @@ module sample_gearbox (
     if (word_advance) begin
       wide_samples <= word[39:0];
       wide_tag     <= word[47:40];
-      wide_time    <= word_time;
+      wide_group   <= word_group;
+      wide_odd     <= tag_times_five[0];
     end
   end
 
@@ -148,7 +156,7 @@ module sample_gearbox (
                                                  {head_group[37:6], head_group[5:0] + 6'd1};
 
   // Ten cycles are 2 modulo 4 samples, so an odd cycle starts mid-group and loses two samples
-  assign odd_word    = wide_time[1];
+  assign odd_word    = wide_odd;
   assign gap_words   = wide_tag - last_tag - 8'd1;
   assign gap_samples = {1'b0, gap_words, 3'd0} + {3'd0, gap_words, 1'b0};
 
@@ -167,7 +175,7 @@ module sample_gearbox (
       if (fresh) begin
         buffer     <= odd_word ? {32'd0, wide_samples[39:8]} : {24'd0, wide_samples};
         count      <= odd_word ? 5'd8 : 5'd10;
-        head_group <= wide_time[39:2] + {37'd0, odd_word};
+        head_group <= wide_group;
       end else begin
         count      <= append ? remain + 5'd10 : remain;
         head_group <= head_next;
