@@ -297,3 +297,28 @@ changes they needed went in as one batch before the closure run.
      - medium
      - The ECO connects every supply pin with held cells released.
      - sign-off grid and ir on r3; the next full sign-off run
+   * - R27
+     - On r4's repaired database capture still missed setup by 0.499 ns
+       through about 30 gate stages from the gearbox's tag compare to
+       ``head_group``: the first group of a fresh word was added from the
+       word's time in the cycle that loads it, and synthesis shared that
+       adder with the counter's own increment behind the compare's select.
+     - high
+     - The first group is computed with the word's time and registered with
+       it, the rounding added to the tag's part before the block's part, so
+       that no adder sits behind the select (same function).
+     - ``+test=sweep`` and the other bench runs, sign-off mutants, and
+       sign-off timing of run r6
+   * - R28
+     - The ECO's routing step left 31 hold delay cells' nets unrouted on r4:
+       the detailed router routes a net only along its guides, and the nets
+       made by the hold repair had none, since a global router that has just
+       read the database holds no routes and its incremental mode routed
+       nothing.
+     - high
+     - The ECO's routing step takes the wires off the changed nets and routes
+       the netlist globally again, which routes exactly the nets without a
+       wire (599 on r4) and gives each a guide; it stops if a changed net
+       is still without one.
+     - the ECO's routing step on r4's repaired database, run record
+       "Closure run r5"

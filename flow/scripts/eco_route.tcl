@@ -25,31 +25,33 @@ utl::info FLW 993 "[dict size $nets] changed nets to route"
 # does not keep
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# Reconnecting a net's pins marks it for the incremental global route. The
-# radio chain cells are held, and the database refuses to reconnect their
-# pins while they are.
-set held [lmap inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 0
-  set inst
-}]
-global_route -start_incremental
+# The detailed router routes a net only along its guides. The database keeps
+# the flow's guides, but the nets that the repair sessions made have none, and
+# a global router that has just read the database holds no routes, so its
+# incremental mode routed nothing (r4: 31 new hold nets got no guide and were
+# left unrouted). The changed nets lose their wires and the netlist is routed
+# globally again: the global router passes over the nets that have a wire and
+# routes the rest (599 on r4), each then with a guide, and the detailed router
+# keeps each wire that is still there and routes the nets without one.
 dict for {name net} $nets {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins $iterm
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-foreach inst $held {
-  $inst setDoNotTouch 1
+# ECO_ROUTE_CASE=no_global leaves the global routing out, on which the guide
+# check below must stop the step
+if {![env_var_equals ECO_ROUTE_CASE no_global]} {
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
+set unguided {}
+dict for {name net} $nets {
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 989 "[llength $unguided] changed nets have no global route: [lrange $unguided 0 9]"
 }
 
 # Diodes on the new global routes before detailed routing, because each later
