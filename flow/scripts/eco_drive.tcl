@@ -16,6 +16,17 @@ proc buffer_driver {iterm} {
       || [dict exists $driven [$net getName]]} {
     return
   }
+
+  # Nets into a pad stay as they are. The rows beside the pad ring are full,
+  # and on r5 the buffer for the jtag_tdo enable was placed 280 um from its
+  # driver, which a later session then buffered again (-1.25 to -1.82 ns).
+  # Nor is a drive buffer itself buffered again.
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ([[[$load getInst] getMaster] isPad]
+                                  || [string match eco_drive_* [[$load getInst] getName]])} {
+      return
+    }
+  }
   set index [incr drive_index]
   set buffer [odb::dbInst_create $block $drive_master eco_drive_$index]
   $buffer setLocation {*}[$inst getLocation]
@@ -80,8 +91,11 @@ utl::info FLW 996 "$mode: [expr {[dict size $driven] - $buffered}] weak drivers 
 # Radio capture chains
 # The chains were chosen and trimmed on placement estimates after the tree.
 # On the routed layout a register that misses setup at the slow corner or
-# hold at the fast one has the last cell of its chain exchanged for the delay
-# that best balances the two, by the same cell delays as at the tree.
+# hold at the fast one has cells of its chain exchanged, one at a time, each
+# time the exchange that best balances the two, by the same cell delays as
+# at the tree. Only cells with a single load are exchanged, so that no other
+# register's chain changes. On r5 the last cell alone could not close
+# setup misses of up to 0.32 ns with 0.49 ns of fast hold beside them.
 set trim_delay {
   sg13g2_dlygate4sd3_1 {0.66 0.24}
   sg13g2_dlygate4sd1_1 {0.26 0.085}
@@ -93,35 +107,64 @@ foreach register [$block getInsts] {
   if {$data eq "NULL" || [$data getNet] eq "NULL"} {
     continue
   }
-  set last [[$data getNet] getFirstOutput]
-  if {$last eq "NULL" || ![string match radio_delay_* [[$last getInst] getName]]} {
+  set chain {}
+  set driver [[$data getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match radio_delay_* [[$driver getInst] getName]]} {
+    set loads [lmap load [[$driver getNet] getITerms] {
+      if {$load eq $driver || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      set load
+    }]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend chain $cell
+    set input_net [[$cell findITerm A] getNet]
+    set driver [expr {$input_net eq "NULL" ? "NULL" : [$input_net getFirstOutput]}]
+  }
+  if {[llength $chain] == 0} {
     continue
   }
-  set last [$last getInst]
   set pin [get_pins [$register getName]/D]
   set setup [get_property [find_timing_paths -to $pin -path_delay max -scenes slow] slack]
   set hold [get_property [find_timing_paths -to $pin -path_delay min -scenes fast] slack]
   if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
     continue
   }
-  set last_master [[$last getMaster] getName]
-  lassign [dict get $trim_delay $last_master] slow fast
-  set best ""
-  set best_margin [expr {min($setup, $hold) + 0.02}]
-  dict for {master delays} $trim_delay {
-    lassign $delays new_slow new_fast
-    set margin [expr {min($setup - ($new_slow - $slow), $hold + ($new_fast - $fast))}]
-    if {$master ne $last_master && $margin > $best_margin} {
-      set best $master
-      set best_margin $margin
+  while 1 {
+    set best ""
+    set best_margin [expr {min($setup, $hold) + 0.02}]
+    foreach cell $chain {
+      set cell_master [[$cell getMaster] getName]
+      if {![dict exists $trim_delay $cell_master]} {
+        continue
+      }
+      lassign [dict get $trim_delay $cell_master] slow fast
+      dict for {master delays} $trim_delay {
+        lassign $delays new_slow new_fast
+        set new_setup [expr {$setup - ($new_slow - $slow)}]
+        set new_hold [expr {$hold + ($new_fast - $fast)}]
+        if {$master ne $cell_master && min($new_setup, $new_hold) > $best_margin} {
+          set best [list $cell $master $new_setup $new_hold]
+          set best_margin [expr {min($new_setup, $new_hold)}]
+        }
+      }
     }
-  }
-  if {$best ne ""} {
-    set held [$last isDoNotTouch]
-    $last setDoNotTouch 0
-    $last swapMaster [[ord::get_db] findMaster $best]
-    $last setDoNotTouch $held
-    utl::info FLW 997 [format "%s: %s from %s to %s (setup %.3f, hold %.3f ns)" [$register getName] [$last getName] $last_master $best $setup $hold]
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cell master new_setup new_hold
+    set old_master [[$cell getMaster] getName]
+    set held [$cell isDoNotTouch]
+    $cell setDoNotTouch 0
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    $cell setDoNotTouch $held
+    utl::info FLW 997 [format "%s: %s from %s to %s (setup %.3f to %.3f, hold %.3f to %.3f ns, estimated)" \
+      [$register getName] [$cell getName] $old_master $master $setup $new_setup $hold $new_hold]
+    set setup $new_setup
+    set hold $new_hold
     incr trimmed
   }
 }
