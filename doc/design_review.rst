@@ -322,3 +322,20 @@ changes they needed went in as one batch before the closure run.
        is still without one.
      - the ECO's routing step on r4's repaired database, run record
        "Closure run r5"
+   * - R29
+     - On r6 the gearbox's group counter still misses setup by 0.133 ns in
+       func and capture: its upper 32 bits increment through a ripple of
+       about 45 gate stages from ``head_group[7]``.
+     - high
+     - Open. The increment can be registered ahead, since the upper bits
+       change at most once in 64 groups except on a fresh load, which then
+       needs its own incremented copy.
+     - run record "Closure run r5" (run r6)
+   * - R30
+     - On r6 ``fall_data[0]`` misses setup by 0.036 ns at the slow corner:
+       its chain's last cell also feeds the scan input of the chain's next
+       register, and the ECO trims only chains whose cells have a single
+       load.
+     - medium
+     - Open. A cell whose every load misses setup can be trimmed as well.
+     - run record "Closure run r5" (run r6)
