@@ -333,9 +333,9 @@ changes they needed went in as one batch before the closure run.
      - run record "Closure run r5" (run r6)
    * - R30
      - On r6 ``fall_data[0]`` misses setup by 0.036 ns at the slow corner:
-       its chain's last cell also feeds the scan input of the chain's next
-       register, and the ECO trims only chains whose cells have a single
-       load.
+       its chain's last cell also feeds the scan input of scan chain 0
+       (``fall_data[10]``, the chain's first register), and the ECO trims
+       only chains whose cells have a single load.
      - medium
      - Open. A cell whose every load misses setup can be trimmed as well.
      - run record "Closure run r5" (run r6)

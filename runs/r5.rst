@@ -194,8 +194,9 @@ What the routed ECO database still misses in func and capture, besides
        about 45 ``nor2``/``inv`` stages (6.3 ns). R27 took the fresh load
        off this path, and what is left is the increment itself, which
        synthesis did not speed up.
-   * - ``fe_data[0]`` to ``fall_data[0]`` and to ``fall_data[10]``'s scan input
+   * - ``fe_data[0]`` to ``fall_data[0]``, and to ``fall_data[10]``'s scan input
      - -0.036, -0.042
      - the chain's last cell (``radio_delay_109``) also feeds the scan
-       input of the chain's next register, so the trim, which exchanges
-       only cells with a single load, passed over the whole chain.
+       input of scan chain 0, whose first register is ``fall_data[10]``, so
+       the trim, which exchanges only cells with a single load, passed over
+       the whole chain.

@@ -96,7 +96,7 @@ set roots [dict create]
 foreach {port domain} {clk clk fe_clk fe_clk jtag_tck tck} {
   dict set roots [[[pad_pin $block $port p2c] getNet] getName] $domain
 }
-set test_mode [[pad_pin $block test_mode p2c] getNet]
+set test_mode [pad_pin $block test_mode p2c]
 set scan_in_ports {fe_data[0] fe_data[1] fe_data[2] fe_data[3] fe_data[4] fe_data[5] fe_data[6] fe_data[7]}
 set scan_out_ports {fe_gain[0] fe_gain[1] fe_gain[2] fe_gain[3] fe_rx_en spi_miso spi_irq jtag_tdo}
 
@@ -116,9 +116,13 @@ foreach port_in $scan_in_ports port_out $scan_out_ports chain {0 1 2 3 4 5 6 7} 
     lassign [driver_of [[$retime findITerm D] getNet]] driver flip
     set inverted [expr {$inverted ^ $flip}]
   }
-  if {$driver eq "" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]] ||
-      [[[$driver getInst] findITerm S] getNet] ne $test_mode} {
+  if {$driver eq "" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
     error "write_chains: no test_mode multiplexer ahead of $port_out"
+  }
+  # The select may come through the test_mode buffer tree
+  lassign [driver_of [[[$driver getInst] findITerm S] getNet]] select select_inverted
+  if {$select ne $test_mode || $select_inverted} {
+    error "write_chains: the multiplexer ahead of $port_out is not selected by test_mode"
   }
   set net [[[$driver getInst] findITerm A1] getNet]
 
