@@ -207,8 +207,13 @@ def trace(design, chains):
             cells.append({"kind": "retime", "instance": name, "cell": cell, "clock": domain, "edge": edge})
             name, cell, pins, flip = design.back(pins.get("D", ""))
             inverted ^= flip
-        if name is None or not cell.startswith("sg13g2_mux2") or pins.get("S") != design.pad_net("test_mode", "p2c"):
+        if name is None or not cell.startswith("sg13g2_mux2"):
             problems[chain].append(f"no test_mode multiplexer ahead of {info['out']}")
+            continue
+        # The select may come through the test_mode buffer tree
+        select, _, _, select_inverted = design.back(pins.get("S", ""))
+        if select != design.pads.get("test_mode") or select_inverted:
+            problems[chain].append(f"the multiplexer ahead of {info['out']} is not selected by test_mode")
             continue
 
         net = pins.get("A1", "")
