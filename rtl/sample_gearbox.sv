@@ -149,8 +149,19 @@ module sample_gearbox (
   assign wide_take = fresh || append;
 
   // Group counter, its upper bits incremented ahead so that their carry chain
-  // starts at the registers rather than behind the buffer count
-  assign head_high_next = head_group[37:6] + 32'd1;
+  // starts at the registers rather than behind the buffer count. Each byte of
+  // them increments when every bit below it is set, so that no carry ripples
+  // through more than eight bits (r6: a 32-bit ripple of 6.3 ns).
+  for (genvar i = 0; i < 4; i++) begin : g_head_byte
+    logic carry_in;
+    if (i == 0) begin : g_first
+      assign carry_in = 1'b1;
+    end else begin : g_next
+      assign carry_in = &head_group[6 + 8*i - 1:6];
+    end
+    assign head_high_next[8*i +: 8] = carry_in ? head_group[6 + 8*i +: 8] + 8'd1
+                                               : head_group[6 + 8*i +: 8];
+  end
   assign head_next      = !group_out           ? head_group :
                           (&head_group[5:0])   ? {head_high_next, 6'd0} :
                                                  {head_group[37:6], head_group[5:0] + 6'd1};
