@@ -93,9 +93,11 @@ utl::info FLW 996 "$mode: [expr {[dict size $driven] - $buffered}] weak drivers 
 # On the routed layout a register that misses setup at the slow corner or
 # hold at the fast one has cells of its chain exchanged, one at a time, each
 # time the exchange that best balances the two, by the same cell delays as
-# at the tree. Only cells with a single load are exchanged, so that no other
-# register's chain changes. On r5 the last cell alone could not close
-# setup misses of up to 0.32 ns with 0.49 ns of fast hold beside them.
+# at the tree. On r5 the last cell alone could not close setup misses of up
+# to 0.32 ns with 0.49 ns of fast hold beside them. Only cells with a single
+# load are exchanged, so that no other register's chain changes, except that
+# the last cell of fe_data[0]'s chain also feeds scan chain 0's input, whose
+# path then counts as well.
 set trim_delay {
   sg13g2_dlygate4sd3_1 {0.66 0.24}
   sg13g2_dlygate4sd1_1 {0.26 0.085}
@@ -108,6 +110,7 @@ foreach register [$block getInsts] {
     continue
   }
   set chain {}
+  set ends {}
   set driver [[$data getNet] getFirstOutput]
   while {$driver ne "NULL" && [string match radio_delay_* [[$driver getInst] getName]]} {
     set loads [lmap load [[$driver getNet] getITerms] {
@@ -116,7 +119,17 @@ foreach register [$block getInsts] {
       }
       set load
     }]
-    if {[llength $loads] != 1} {
+    if {[llength $chain] == 0} {
+      set ends [lmap load $loads {
+        if {![string match u_core.u_fe_capture.* [[$load getInst] getName]]} {
+          continue
+        }
+        set load
+      }]
+      if {[llength $ends] != [llength $loads]} {
+        break
+      }
+    } elseif {[llength $loads] != 1} {
       break
     }
     set cell [$driver getInst]
@@ -127,9 +140,13 @@ foreach register [$block getInsts] {
   if {[llength $chain] == 0} {
     continue
   }
-  set pin [get_pins [$register getName]/D]
-  set setup [get_property [find_timing_paths -to $pin -path_delay max -scenes slow] slack]
-  set hold [get_property [find_timing_paths -to $pin -path_delay min -scenes fast] slack]
+  set setup 1e9
+  set hold 1e9
+  foreach end $ends {
+    set pin [get_pins [[$end getInst] getName]/[[$end getMTerm] getName]]
+    set setup [expr {min($setup, [get_property [find_timing_paths -to $pin -path_delay max -scenes slow] slack])}]
+    set hold [expr {min($hold, [get_property [find_timing_paths -to $pin -path_delay min -scenes fast] slack])}]
+  }
   if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
     continue
   }
