@@ -327,15 +327,19 @@ changes they needed went in as one batch before the closure run.
        func and capture: its upper 32 bits increment through a ripple of
        about 45 gate stages from ``head_group[7]``.
      - high
-     - Open. The increment can be registered ahead, since the upper bits
-       change at most once in 64 groups except on a fresh load, which then
-       needs its own incremented copy.
-     - run record "Closure run r5" (run r6)
+     - Each byte of the upper 32 bits increments when every bit below it
+       is set, so that no carry ripples through more than eight bits (same
+       function, proven equal to the 32-bit increment by a SAT proof over
+       all inputs, bench passes). Not yet built.
+     - run record "Closure run r5" (run r6); the next build
    * - R30
      - On r6 ``fall_data[0]`` misses setup by 0.036 ns at the slow corner:
        its chain's last cell also feeds the scan input of scan chain 0
        (``fall_data[10]``, the chain's first register), and the ECO trims
        only chains whose cells have a single load.
      - medium
-     - Open. A cell whose every load misses setup can be trimmed as well.
-     - run record "Closure run r5" (run r6)
+     - The ECO trims that chain on the worse of its two paths. Tried in a
+       bist session on r6's routed ECO database (the last cell to
+       ``dlygate4sd1``, estimated setup -0.042 to +0.358 ns, fast hold
+       0.411 to 0.256 ns); not yet built.
+     - run record "Closure run r5" (run r6); the next build

@@ -110,7 +110,7 @@ Each chain runs from its scan-in pin through the flip-flops in placement
 order to a multiplexer on ``test_mode`` ahead of its scan-out pin. The
 chains are balanced within one flip-flop, so a load or unload takes as many
 shift cycles as the longest chain, and the shorter chains take their first
-bits as padding. In run r2 that is 1,214 shift cycles, 48.6 us at 25 MHz,
+bits as padding. In run r6 that is 1,221 shift cycles, 48.8 us at 25 MHz,
 with the chains below.
 
 .. list-table::
@@ -126,55 +126,55 @@ with the chains below.
    * - 0
      - ``fe_data[0]``
      - ``fe_gain[0]``
-     - 1214
+     - 1221
      - 1
-     - 20 ``fe_clk`` falling, 553 ``fe_clk`` rising, latch, 641 ``clk``
+     - 20 ``fe_clk`` falling, 553 ``fe_clk`` rising, latch, 648 ``clk``
        rising
    * - 1
      - ``fe_data[1]``
      - ``fe_gain[1]``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 2
      - ``fe_data[2]``
      - ``fe_gain[2]``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 3
      - ``fe_data[3]``
      - ``fe_gain[3]``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 4
      - ``fe_data[4]``
      - ``fe_rx_en``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 5
      - ``fe_data[5]``
      - ``spi_miso``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 6
      - ``fe_data[6]``
      - ``spi_irq``
-     - 1214
+     - 1221
      - 0
-     - 1214 ``clk`` rising
+     - 1221 ``clk`` rising
    * - 7
      - ``fe_data[7]``
      - ``jtag_tdo``
-     - 1213
+     - 1221
      - 2
-     - 1 ``jtag_tck`` falling, latch, 1093 ``clk`` rising, latch,
+     - 1 ``jtag_tck`` falling, latch, 1101 ``clk`` rising, latch,
        119 ``jtag_tck`` rising, then the ``jtag_tdo`` register
 
-There are 9,711 flip-flops in all. A bit that enters a chain of L
+There are 9,768 flip-flops in all. A bit that enters a chain of L
 flip-flops in shift cycle n sits in the flip-flop at position p after cycle
 n + p and is at the scan-out pin at the strobe of cycle n + L - 1. After a
 capture, the value of the last flip-flop is at the pin before the first shift
@@ -203,9 +203,9 @@ cell and its place in microns. A lockup latch has no position and names the
 clock that opens it and its open phase. For example::
 
    # chain position instance clock edge kind cell x_um y_um
-   0 572 u_core.u_gain_control.fe_gain[1]$_DFFE_PN0P_ fe_clk rise flop sg13g2_sdfrbpq_2 383.52 1517.67
-   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 385.92 965.79
-   0 573 u_core.u_first_path.store[1][404]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 404.40 402.57
+   0 572 u_core.u_fe_capture.word[2]$_DFF_P_ fe_clk rise flop sg13g2_sdfrbpq_1 478.32 406.35
+   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 446.40 417.69
+   0 573 u_core.u_first_path.store[1][228]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 401.04 410.13
 
 The nine macros are not on the chains. BIST covers them.
 
@@ -378,7 +378,7 @@ every cycle is compared with a zero-delay simulation of the same cycles.
 Every tester cycle is 40 ns long, and a clock pulse starts with the cycle. A
 pattern runs as follows:
 
-#. ``scan_en`` rises in a cycle without clocks, and 1,214 shift cycles load
+#. ``scan_en`` rises in a cycle without clocks, and 1,221 shift cycles load
    the chains.
 #. ``scan_en`` falls in a cycle without clocks, and the inputs take their
    first values.

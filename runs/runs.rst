@@ -169,3 +169,23 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; antenna rounds 39, 5, 1, 1, 1
      - 1,907,433 um2, 65% before the ECO
      - r4.rst
+   * - r5
+     - 4f2ee85, flow 539df84 (frozen outline), ECO 2fb3041
+     - detailed route, then the ECO, whose bist check stopped the stage
+     - -1.820 bist after the ECO (``jtag_tdo``), -0.326 capture (gearbox, R27); ECO's extraction
+     - n/a
+     - +0.013 slow, +0.028 fast after the ECO
+     - 0
+     - 0 router violations; antenna rounds 37, 3, 0
+     - 52.04% at the start, 60.7% after placement
+     - r5.rst
+   * - r6
+     - 4b9e07e, ECO b356816
+     - detailed route, the ECO (stopped by its bist check on ``jtag_tdo``, database taken on by hand), final stage and fill
+     - -1.569 (``jtag_tdo``), -0.133 gearbox counter (R29), -0.036 ``fall_data[0]`` (R30); ECO's extraction
+     - n/a
+     - +0.015 slow, +0.023 fast after the ECO
+     - 0
+     - 0 router violations; no antenna net after the rounds
+     - 52.04% at the start
+     - r5.rst
