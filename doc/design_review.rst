@@ -329,8 +329,7 @@ changes they needed went in as one batch before the closure run.
      - high
      - Each byte of the upper 32 bits increments when every bit below it
        is set, so that no carry ripples through more than eight bits (same
-       function, proven equal to the 32-bit increment by a SAT proof over
-       all inputs, bench passes). Not yet built.
+       function, bench passes). Not yet built.
      - run record "Closure run r5" (run r6); the next build
    * - R30
      - On r6 ``fall_data[0]`` misses setup by 0.036 ns at the slow corner:
