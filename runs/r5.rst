@@ -200,3 +200,56 @@ What the routed ECO database still misses in func and capture, besides
        input of scan chain 0, whose first register is ``fall_data[10]``, so
        the trim, which exchanges only cells with a single load, passed over
        the whole chain.
+
+Sign-off on r6
+--------------
+
+The full ``signoff run`` on r6 ran from a checkout of commit b356816 with
+``--record`` on eleven cores. By slack (4,350 s) it had passed lock, design,
+size, structure, equiv, placement, crossings (16 of 16), lvs, bench, power,
+coverage, parasitics and corners. Antenna and grid failed only on their
+pending rows, which match nothing on r6. Hold and recovery are met in every
+mode at both corners. Setup and ``jtag_tdo`` fail::
+
+   fail setup/func/slow_1p08V_125C: -0.41704 ns, u_core.u_first_path.state[4]$_DFF_PN0_/Q
+        to u_core.u_first_path.step[4]$_DFFE_PN0P_/D; 24 of 20489 endpoints miss, by 2.422 ns in all
+   fail output_setup/func/slow_1p08V_125C: -1.6405 ns, u_core.u_jtag_tap.tdo_oe_reg$_DFF_NN0_/Q to jtag_tdo
+
+.. list-table:: Setup misses in func at the slow corner, sign-off against the ECO's extraction
+   :header-rows: 1
+
+   * - endpoint
+     - sign-off (ns)
+     - ECO (ns)
+     - cause
+   * - ``u_first_path.step[1]`` to ``[4]``
+     - -0.263 to -0.417
+     - +0.106 at ``step[4]``
+     - ``_50541_`` (``o21ai_1``) drives 222 fF in 3.10 ns on its rising
+       edge; the ECO's extraction reads 198 fF and 2.19 ns, so the path was
+       inside the ECO's margin but not failing when its drive rule ran
+   * - ``head_group[37]``
+     - -0.241
+     - -0.133
+     - R29
+   * - ``fall_data[10]`` scan input, ``fall_data[0]``
+     - -0.028, -0.022
+     - -0.042, -0.036
+     - R30
+   * - ``jtag_tdo``
+     - -1.641
+     - -1.569
+     - the enable register, upsized by the ECO, moved about 240 um from
+       its gate
+
+Our own checks on r6's final layout (from a second checkout of b356816 and
+the scripts of commit a31f532 for the scan check): the floorplan check
+passes (52.00% at the start, 60.7% after placement) and fails on its broken
+case; the shift simulation passes through all eight chains and fails on
+every broken chain; the four-state simulation passes on the RTL and the
+final netlist and fails on the broken RTL; the TopMetal2 spacing check finds
+no violation; the static drop at the workload's peak is 11.24 mV on VDD
+(0.85% of 1.32 V, worst beside ``hold26414`` at 1,476 by 839 um). The chain
+writer and the shift simulation first stopped on r6 because the scan-out
+multiplexers' select now comes through the ``test_mode`` buffer tree; both
+follow it back to the pad since.
