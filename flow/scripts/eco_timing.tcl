@@ -37,7 +37,7 @@ proc load_parasitics {} {
   estimate_parasitics -placement
   if {[env_var_exists_and_non_empty ECO_SPEF]} {
     foreach corner [sta::scenes] {
-      read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+      read_spef -corner $corner [file rootname $::env(RESULTS_DIR)/$::env(ECO_SPEF)]_$corner.spef
     }
     if {$::env(ECO_REPAIR)} {
       foreach name [changed_nets] {
