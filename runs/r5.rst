@@ -253,3 +253,12 @@ no violation; the static drop at the workload's peak is 11.24 mV on VDD
 writer and the shift simulation first stopped on r6 because the scan-out
 multiplexers' select now comes through the ``test_mode`` buffer tree; both
 follow it back to the pad since.
+
+Sign-off reads the extracted capacitance 12% up at the slow corner and 12%
+down at the fast one (``*C_UNIT 1.12 PF`` and ``0.88 PF`` in its SPEF), where
+the ECO read its typical extraction at both corners: 198 fF against 222 fF
+on ``_50541_``'s net. The ECO now writes a copy of its SPEF for each corner
+with the unit scaled. On r6's routed ECO database its func check then reads
+-1.641 ns worst and -4.062 ns total at the slow corner, where sign-off reads
+-1.6405 and -4.063, so the ECO repairs what sign-off will judge. Sign-off's
+ir check passes on r6 (its pending row matches nothing).

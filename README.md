@@ -40,7 +40,7 @@ b5ed311, runs/r4.rst) or r2 figures (commit 9066a71, runs/first_pass.rst).
 | starting utilization | 52% | 52.00% of the frozen outline; 60.7% after scan and repair | b356816, r6 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | b356816, r6 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes; our own run on r2: BIST 141.9 mW, tracked blinks 114.5 mW | b356816, r6; 9066a71, r2 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run on r6: VDD 0.85% at the workload's peak; VDD 0.78%, VSS 0.69% at BIST peak on r2 | b356816, r6; 9066a71, r2 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes; our own run: VDD 0.85% at the workload's peak (r6), VDD 0.78% and VSS 0.69% at the BIST peak (r2) | b356816, r6; 9066a71, r2 |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | b356816 bench |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | b356816 bench |
 | samples dropped in the workload | 0 | 0 | b356816 bench |
@@ -88,15 +88,14 @@ hand-off view back with the tool that consumes it.
 The design is not signed off. The latest full `signoff run` is on r6, the
 build of commit b356816 (RTL of 4b9e07e, outline frozen at RTL freeze), made
 from a checkout of that commit with `--record` after its timing ECO, the
-final stage and the fill. When this was written the run had reached slack:
-lock, design, size, structure, equiv, placement, crossings, lvs, bench,
-power, coverage, parasitics and corners passed, and so did antenna and grid
-but for their pending rows, which match nothing now (no antenna net, every
-supply pin on its net). Slack fails on setup in func, capture and bist
+final stage and the fill. When this was written the run had passed lock,
+design, size, structure, equiv, placement, crossings, lvs, bench, power,
+coverage, parasitics, corners and macros, and antenna, grid and ir but for
+their pending rows, which match nothing now (no antenna net, every supply
+pin on its net, the drop within its bound). Slack fails on setup in func, capture and bist
 (-0.417 ns, 24 endpoints) and on `jtag_tdo` (-1.641 ns); hold and recovery
-are met in every mode at both corners. The checks after slack (clocks,
-electrical, sdc, constrained, exceptions, macros, gatesim, drc, mutants,
-rtl, goals, record) had not finished. The run before it, on r3 (commit
+are met in every mode at both corners. Clocks, electrical, sdc, constrained,
+exceptions, gatesim, drc, mutants, rtl, goals and record had not finished. The run before it, on r3 (commit
 b5ed311), failed setup, recovery, slew, capacitance, antennas, supply pins,
 one crossing and the outline goal; runs/r4.rst has its account. There is one
 level, so flat timing across a hierarchy does not apply.
@@ -115,8 +114,9 @@ Open, in the order we will take them:
 - Setup (-0.417 ns on r6). The worst path runs through an `o21ai_1` into
   222 fF in the first-path unit, which the ECO's own extraction reads at
   198 fF with +0.106 ns of slack, so the ECO did not buffer its driver.
-  The ECO's extraction must read as sign-off does, or its weak-driver rule
-  must reach such nets. The gearbox counter's ripple (R29, -0.241 ns) and the
+  Sign-off reads capacitance 12% up at the slow corner and 12% down at the
+  fast one; the ECO now does the same, and on r6's database its figures
+  then equal sign-off's (func -1.641 ns worst, -4.062 ns total). The gearbox counter's ripple (R29, -0.241 ns) and the
   shared radio chain cell of `fall_data[0]` (R30, -0.028 ns) are fixed in
   the RTL and the ECO since, and need the next build.
 - `jtag_tdo` (R1, R14) misses by 1.16 ns at best after three attempts (pad
