@@ -140,6 +140,13 @@ if {$::env(ECO_REPAIR)} {
   # see them (it would try to buffer their held nets)
   set radio_chains [get_cells -quiet radio_delay_*]
   set_disable_timing $radio_chains
+
+  # The jtag_tdo pad's own arcs exceed its budget (R14), so repair cannot
+  # close it, and on r5 and r6 it upsized the enable register, which
+  # legalization then moved about 240 um from its gate (-0.38 ns). Every
+  # cell in the pad's fan-in is held while the repair runs.
+  set tdo_cells [get_cells -quiet [get_fanin -flat -only_cells -to [get_pins -quiet {u_pad_e_jtag_tdo/c2p u_pad_e_jtag_tdo/c2p_en}]]]
+  set_dont_touch $tdo_cells
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$repair_args
 
   # A hold buffer on a net that also carries a setup miss only trades one
@@ -170,6 +177,7 @@ if {$::env(ECO_REPAIR)} {
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args
   unset_disable_timing $radio_chains
+  unset_dont_touch $tdo_cells
   foreach net $held {
     unset_dont_touch $net
   }
