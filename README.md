@@ -33,7 +33,7 @@ b5ed311, runs/r4.rst) or r2 figures (commit 9066a71, runs/first_pass.rst).
 | `jtag_tdo` | 40% of TCK outside the pins | -1.641 ns slow (pad 3.44 ns into 3.25 pF, clock pad fall arc 1.75 ns, enable register moved 240 um by the ECO); best of three attempts -1.16 ns | b356816, r6 (runs/jtag_tdo.rst) |
 | front-end capture | data 1.0 to 6.5 ns after each edge | `fall_data[0]` -0.022 ns and the scan input of `fall_data[10]` -0.028 ns setup slow, from one shared chain cell (R30); the other falling-edge and every rising-edge register met; hold met at fast | b356816, r6 |
 | modes | func, shift, capture, bist closed at both corners | hold met in every mode at both corners; setup as func in capture and bist; shift met; recovery met | b356816, r6 |
-| clock tree | clock-pin slew at most 150 ps (typical), port skew | met on r3; the radio registers are listed under `[[timing.offset]]` | b5ed311, r3 |
+| clock tree | clock-pin slew at most 150 ps (typical), port skew | 2 of 9,772 clock pins at 164 ps (typical) on the first-path store clock (r6; met on r3); port skew met, the radio registers listed under `[[timing.offset]]` | b356816, r6 |
 | slew, capacitance, fanout | Liberty's limits | 198 slew pins and 98 capacitance pins over on r3 | b5ed311, r3 |
 | antennas | none | none | b356816, r6 |
 | instances before scan | about 31,000 (bar 62,000) | 36,562 logic cells at RTL freeze; 46,939 as synthesis counts them, with buffers and ties | 9066a71, r2; f122392, r4 synthesis |
@@ -90,12 +90,13 @@ build of commit b356816 (RTL of 4b9e07e, outline frozen at RTL freeze), made
 from a checkout of that commit with `--record` after its timing ECO, the
 final stage and the fill. When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, bench, power,
-coverage, parasitics, corners and macros, and antenna, grid and ir but for
+coverage, parasitics, corners, macros, gatesim, constrained and sdc, and antenna, grid and ir but for
 their pending rows, which match nothing now (no antenna net, every supply
 pin on its net, the drop within its bound). Slack fails on setup in func, capture and bist
 (-0.417 ns, 24 endpoints) and on `jtag_tdo` (-1.641 ns); hold and recovery
-are met in every mode at both corners. Clocks, electrical, sdc, constrained,
-exceptions, gatesim, drc, mutants, rtl, goals and record had not finished. The run before it, on r3 (commit
+are met in every mode at both corners. Clocks fails on two clock pins at 164 ps
+(typical) against 150 ps. Electrical, exceptions, drc, mutants, rtl, goals
+and record had not finished. The run before it, on r3 (commit
 b5ed311), failed setup, recovery, slew, capacitance, antennas, supply pins,
 one crossing and the outline goal; runs/r4.rst has its account. There is one
 level, so flat timing across a hierarchy does not apply.
