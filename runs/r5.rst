@@ -248,8 +248,13 @@ passes (52.00% at the start, 60.7% after placement) and fails on its broken
 case; the shift simulation passes through all eight chains and fails on
 every broken chain; the four-state simulation passes on the RTL and the
 final netlist and fails on the broken RTL; the TopMetal2 spacing check finds
-no violation; the static drop at the workload's peak is 11.24 mV on VDD
-(0.85% of 1.32 V, worst beside ``hold26414`` at 1,476 by 839 um). The chain
+no violation; the static drop is 0.83% on VDD and 1.07% on VSS at the
+tracked blinks' peak and 0.85% and 1.22% at the BIST peak (worst beside
+``hold26414`` at 1,476 by 839 um on VDD and ``clkbuf_7_87__f_clk_core_regs``
+at 1,000 by 1,698 um on VSS), and fails at three times the activity; no
+signal wire is above Metal5; the pinout document matches the DEF and fails
+on a moved pad; the scan capture simulation with the tester's timing
+passes at both corners (9,176 strobed bits, 0 mismatches). The chain
 writer and the shift simulation first stopped on r6 because the scan-out
 multiplexers' select now comes through the ``test_mode`` buffer tree; both
 follow it back to the pad since.

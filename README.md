@@ -40,13 +40,13 @@ b5ed311, runs/r4.rst) or r2 figures (commit 9066a71, runs/first_pass.rst).
 | starting utilization | 52% | 52.00% of the frozen outline; 60.7% after scan and repair | b356816, r6 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | b356816, r6 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes; our own run on r2: BIST 141.9 mW, tracked blinks 114.5 mW | b356816, r6; 9066a71, r2 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes; our own run: VDD 0.85% at the workload's peak (r6), VDD 0.78% and VSS 0.69% at the BIST peak (r2) | b356816, r6; 9066a71, r2 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes; our own run on r6: VDD 0.85%, VSS 1.22% at the BIST peak, VDD 0.83%, VSS 1.07% at the tracked blinks' peak | b356816, r6 |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | b356816 bench |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | b356816 bench |
 | samples dropped in the workload | 0 | 0 | b356816 bench |
-| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches; shift simulation through every chain of r6's final netlist | b356816, r6 (make check-scan at a31f532) |
-| memory BIST from the TAP | every macro passes on the routed netlist | gatesim 24 of 24 on the synthesized and final netlists of r3 | b5ed311, r3 |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 96.2% branches (r6); 27 of 30 and 16 of 20 on r6's RTL (our own `--only` run) | b356816, r6; 4b9e07e |
+| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches; shift simulation through every chain of r6's final netlist; capture simulation with the tester's timing, 0 mismatches at both corners | b356816, r6 (make check-scan at a31f532, make check-capture) |
+| memory BIST from the TAP | every macro passes on the routed netlist | gatesim 24 of 24 on the synthesized and final netlists | b356816, r6 |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 96.2% branches, 27 of 30 and 16 of 20 mutants | b356816, r6 |
 | equivalence, LVS, grid | clean | pass | b356816, r6 |
 | crossings | every crossing has its scheme | 16 of 16 | b356816, r6 |
 | DRC | clean, no waiver | clean on r3: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads are not counted) | b5ed311, r3 |
@@ -90,13 +90,14 @@ build of commit b356816 (RTL of 4b9e07e, outline frozen at RTL freeze), made
 from a checkout of that commit with `--record` after its timing ECO, the
 final stage and the fill. When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, bench, power,
-coverage, parasitics, corners, macros, gatesim, constrained and sdc, and antenna, grid and ir but for
+coverage, parasitics, corners, macros, gatesim, constrained, sdc and
+mutants, and antenna, grid and ir but for
 their pending rows, which match nothing now (no antenna net, every supply
 pin on its net, the drop within its bound). Slack fails on setup in func, capture and bist
 (-0.417 ns, 24 endpoints) and on `jtag_tdo` (-1.641 ns); hold and recovery
 are met in every mode at both corners. Clocks fails on two clock pins at 164 ps
-(typical) against 150 ps. Electrical, exceptions, drc, mutants, rtl, goals
-and record had not finished. The run before it, on r3 (commit
+(typical) against 150 ps. Electrical, exceptions, drc, rtl, goals and
+record had not finished. The run before it, on r3 (commit
 b5ed311), failed setup, recovery, slew, capacitance, antennas, supply pins,
 one crossing and the outline goal; runs/r4.rst has its account. There is one
 level, so flat timing across a hierarchy does not apply.
