@@ -182,10 +182,10 @@ area after the stage; utilization counts cells and macros over the core.
    * - r6
      - 4b9e07e, ECO b356816
      - detailed route, the ECO (stopped by its bist check on ``jtag_tdo``, database taken on by hand), final stage and fill
-     - -1.569 (``jtag_tdo``), -0.133 gearbox counter (R29), -0.036 ``fall_data[0]`` (R30); ECO's extraction
-     - n/a
-     - +0.015 slow, +0.023 fast after the ECO
+     - sign-off: -1.641 (``jtag_tdo``), -0.417 first path, -0.241 gearbox counter (R29), -0.028 radio chain (R30)
+     - -2.42 func without ``jtag_tdo``
+     - met in every mode at both corners (sign-off)
      - 0
-     - 0 router violations; no antenna net after the rounds
-     - 52.04% at the start
+     - 0 router violations; no antenna net (sign-off)
+     - 52.00% at the start, 60.7% after placement
      - r5.rst
