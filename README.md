@@ -90,14 +90,14 @@ build of commit b356816 (RTL of 4b9e07e, outline frozen at RTL freeze), made
 from a checkout of that commit with `--record` after its timing ECO, the
 final stage and the fill. When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, bench, power,
-coverage, parasitics, corners, macros, gatesim, constrained, sdc and
-mutants, and antenna, grid and ir but for
+coverage, parasitics, corners, macros, gatesim, constrained, sdc, mutants
+and rtl, and antenna, grid and ir but for
 their pending rows, which match nothing now (no antenna net, every supply
 pin on its net, the drop within its bound). Slack fails on setup in func, capture and bist
 (-0.417 ns, 24 endpoints) and on `jtag_tdo` (-1.641 ns); hold and recovery
 are met in every mode at both corners. Clocks fails on two clock pins at 164 ps
-(typical) against 150 ps. Electrical, exceptions, drc, rtl, goals and
-record had not finished. The run before it, on r3 (commit
+(typical) against 150 ps. Electrical, exceptions, drc, goals and record
+had not finished. The run before it, on r3 (commit
 b5ed311), failed setup, recovery, slew, capacitance, antennas, supply pins,
 one crossing and the outline goal; runs/r4.rst has its account. There is one
 level, so flat timing across a hierarchy does not apply.
