@@ -176,13 +176,13 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r2 it takes 5.98 ns at the slow corner with a 1.5 ns TCK
-edge, and 6.18 ns with the 0.2 ns clock uncertainty of sign-off. The TCK
+which fits 20 MHz, but in run r6 it takes 6.44 ns at the slow corner with a 1.5 ns TCK
+edge, and 6.64 ns with the 0.2 ns clock uncertainty of sign-off. The TCK
 period must therefore be at least ten times that::
 
-   T_tck >= 10 * (6.18 ns + 0.18 ns/pF * (C - 3 pF))
+   T_tck >= 10 * (6.64 ns + 0.18 ns/pF * (C - 3 pF))
 
-At 3 pF TCK may run at most at 16.2 MHz, and at 10 pF at most at 13.4 MHz.
+At 3 pF TCK may run at most at 15.0 MHz, and at 10 pF at most at 12.6 MHz.
 
 The radio outputs change only after a rising edge of ``fe_clk`` and are
 closed into 10 pF. A heavier radio load comes out of the radio's 13.0 ns in

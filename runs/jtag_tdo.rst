@@ -56,4 +56,4 @@ against 4.8 ns, before any inverter, register or wire. The 30 mA pad is slower
 at this load because of its larger own capacitance, and stronger inverters
 slow the clock pad further by loading it. The row stays in the pending list
 with the best figure, -1.16 ns, and these two arcs as its cause. A tester can
-run TCK at 16 MHz or less, as the test description says.
+run TCK at 16 MHz or less on r2 (15 MHz on r6, as the test description says).
