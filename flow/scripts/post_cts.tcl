@@ -478,9 +478,20 @@ dict for {name group} $groups {
 # The edge there is set by the wire more than the cell, so it is about the
 # same at the typical corner, where the limit is 150 ps.
 estimate_parasitics -placement
+# The walk goes on behind each clock gate, since the tree builder leaves
+# gated registers on trunks too (first_path store[0][22] on r6, 164 ps).
 set index 0
-foreach clock [dict keys $::clock_root_net] {
-  lassign [walk_tree [$block findNet [dict get $::clock_root_net $clock]]] nets pins
+set roots [lmap clock [dict keys $::clock_root_net] {$block findNet [dict get $::clock_root_net $clock]}]
+while {[llength $roots]} {
+  set root [lindex $roots 0]
+  set roots [lrange $roots 1 end]
+  lassign [walk_tree $root] nets pins gates
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend roots $gated
+    }
+  }
   # Trunks as the tree builder left them: nets that feed its own buffers.
   # Its dummy loads (clkload*) are buffers too but mark no trunk.
   set trunks {}
