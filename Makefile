@@ -185,6 +185,7 @@ power: $(RESULTS)/6_final.odb
 	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl
 	POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/bist POWER_CORNER=fast \
 	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl
+	python3 scripts/ir_drop_map.py $(POWER)/bist --png $(POWER)/ir_drop_bist.png
 
 # The IR check must fail at three times the measured activity
 power-case: $(RESULTS)/6_final.odb

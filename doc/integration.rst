@@ -10,8 +10,7 @@ reads arrival reports and CIR windows over SPI on the north side. The core
 clock comes from an oscillator on the board. The JTAG TAP and the scan pins on
 the east side serve the production tester, and the board ties the test pins
 low. The pins and registers are specified in the Kollam-TDOA interface and
-the design in the Kollam-TDOA specification. These notes cover what the
-board, the host software and the test program have to do.
+the design in the Kollam-TDOA specification.
 
 
 Supplies
@@ -39,12 +38,29 @@ pad of the kit's I/O library.
      - the pad drivers and receivers
 
 The pads are spread over the four sides as the interface, Pins, lists. Every
-core supply pad must be bonded, because the static drop of the Kollam-TDOA
-peak power and IR drop report assumes all twelve. In run r2 the core draws
-107.5 mA at the fast corner in all-macro BIST, its largest case, and the west
-pads carry the largest share, 24.7 mA on ``VDD`` and 28.6 mA on ``VSS``. That
-figure is an estimate, because the SRAM power model is abstract. The current
-of the pad ring was not analysed.
+core supply pad must be bonded, because the static drop in the Kollam-TDOA
+peak power and IR drop report assumes all twelve.
+
+.. list-table:: Core supply current at the fast corner in all-macro BIST, run r6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - pads
+     - ``VDD`` (mA)
+     - ``VSS`` (mA)
+   * - all six
+     - 110.2
+     - 110.2
+   * - busiest pad (west side)
+     - 31.6
+     - 36.5
+   * - upper east pad
+     - 31.1
+     - 31.2
+
+All-macro BIST is the larger of the two peak cases, and the report gives the
+current of every pad in both. These figures are estimates, because the SRAM
+power model is abstract. The current of the pad ring was not analysed.
 
 
 Clocks
@@ -176,8 +192,9 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r6 it takes 6.44 ns at the slow corner with a 1.5 ns TCK
-edge, and 6.64 ns with the 0.2 ns clock uncertainty of sign-off. The TCK
+which fits 20 MHz, but in run r6 it takes 6.44 ns at the slow corner with a
+1.5 ns TCK edge (sign-off's -1.641 ns against the 4.8 ns budget), and
+6.64 ns with sign-off's 0.2 ns clock uncertainty. The TCK
 period must therefore be at least ten times that::
 
    T_tck >= 10 * (6.64 ns + 0.18 ns/pF * (C - 3 pF))
@@ -312,8 +329,9 @@ arrive at least about::
 
 apart, where 3.6 is the number of samples per ``clk`` cycle at 140 MHz and
 the release takes 2,035 cycles as built (the specification, Size and
-LAG_COUNT). With 64 preamble symbols that is 38,100 + 10,206 = 48,306
-samples, about 97 us. A blink whose start comes while another anchor's blink
+LAG_COUNT), as the workload run on the final netlist of r6 also measured.
+With 64 preamble symbols that is 38,100 + 10,206 = 48,306 samples, about
+97 us. A blink whose start comes while another anchor's blink
 holds the buffer starts late and counts as a miss. Cold blinks need their
 window on top.
 
@@ -367,7 +385,7 @@ Memory BIST from the TAP
 The test program runs BIST through the TAP as the interface, JTAG TAP,
 describes: ``MBIST_CTRL`` with 1 starts it, and ``MBIST_STATUS`` is polled
 until done (the Kollam-TDOA test description, Memory BIST). A run takes
-about 19 us. The host can also run it at power-up,
+about 2,580 ``clk`` cycles (18.4 us). The host can also run it at power-up,
 if it drives the TAP, because it both tests the memories and clears every
 context.
 
@@ -416,7 +434,9 @@ Hand-off views
 ==============
 
 The chip is handed over as a whole die with its pad ring, seal ring and fill.
-The views come from the final routed database:
+The views come from the final routed database. They were last written from
+run r2 (run record "Hand-off views from r2") and must be written again from
+the build that is handed over.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +447,7 @@ The views come from the final routed database:
    * - GDS
      - the full layout, with the kit's macros and pads merged in
    * - LEF
-     - the die's outline and its 64 pad openings, for the package and the
+     - the die's outline and its 40 signal pins, for the package and the
        board
    * - Liberty
      - the chip's timing at its pins, at the slow (1.08 V, 125 C) and fast
@@ -450,40 +470,53 @@ The views come from the final routed database:
 Open items
 ==========
 
-The last routed layout, run r2, is not signed off. These misses of its
-sign-off run matter outside the chip. Each stands with its figure in
-``signoff/pending`` until a later run closes it.
+The latest full build, run r6 (commit b356816), is not signed off. Its
+sign-off run found hold and recovery met in every mode at both corners, no
+antenna violation, LVS clean, every supply pin connected and the static drop
+within its limit, and the BIST runs pass on the final netlist. These misses
+matter outside the chip:
 
-.. list-table::
+.. list-table:: Open items, run r6 (slow corner)
    :header-rows: 1
    :widths: 26 30 44
 
    * - item
-     - figure in r2 (slow corner)
+     - figure
      - what it means outside the chip
    * - core setup in func, capture and bist
-     - -0.642 ns at 61 endpoints, worst in the sample gearbox
-     - At 1.08 V and 125 C the core's own paths need a period of about
-       7.8 ns, not 7.142 ns. That is 128 MHz, close to the 124.8 MHz below
+     - -0.417 ns at 24 endpoints in func (TNS -2.42 ns), worst in the
+       first-path unit
+     - At 1.08 V and 125 C the slowest core paths need about 7.56 ns, not
+       7.142 ns, which is 132 MHz. That is still above the 124.8 MHz below
        which the FIFO overflows.
    * - falling-edge radio capture
-     - -0.226 ns setup
-     - The radio's data for the falling edge must be valid 6.27 ns after the
-       rising edge instead of 6.5 ns.
+     - ``fall_data[0]`` -0.022 ns, and -0.028 ns into the scan input of
+       ``fall_data[10]``, both from ``fe_data[0]``
+     - ``fe_data[0]`` must be valid 6.47 ns after the launching edge instead
+       of 6.5 ns. The other radio inputs meet the interface timing.
    * - ``jtag_tdo``
-     - -1.181 ns
-     - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
-   * - ``fe_clk`` port skew
-     - 0.785 ns
-     - None. The radio registers sit on their own short branch by design.
-   * - hold, shift hold, slew, capacitance, fanout, one clock pin's slew at
-       the typical corner
-     - hold -0.041 ns at two macro inputs, shift hold -0.983 ns, the
-       ``test_mode`` pad net at 2.72 ns
+     - -1.641 ns
+     - TCK at most 15.0 MHz into 3 pF (see `Board loads`_).
+   * - slew and capacitance
+     - 41 pins over the slew limit (worst 3.34 ns against 2.507 ns on a core
+       gate) and 7 over the capacitance limit (worst 399 fF against 300 fF on
+       a ``cir_ram1`` output register), a few also at the typical and fast
+       corners
      - None at the pins. They are to be fixed inside the chip.
+   * - clock-pin slew
+     - 2 of 9,772 clock pins at 164 ps (typical corner) against 150 ps
+     - None at the pins.
    * - DRC
-     - 74,936 GFil.j, 1 GFil.g and 20 metal density windows
-     - The GDS of r2 is not clean, so it cannot go to the foundry as it is.
+     - not reported by r6's sign-off run (r3 was clean)
+     - The GDS of r6 cannot go to the foundry until DRC is reported clean.
    * - signal layers
      - 40 ports on TopMetal2
-     - None. The check counts the signal ports on their bond pads.
+     - None. Sign-off's layer check counts the signal ports on their bond
+       pads. Our own check finds no signal wire above Metal5 on r6.
+
+Three more things are open. The hand-off views were last
+written from r2, so the LEF, Liberty and SPEF for the package and the board
+must come from the build that is handed over. The current and drop of the
+pad ring's ``IOVDD`` and ``IOVSS`` are unknown. No supply order at power-up
+is known to be needed, but the pads were not checked for one (see
+`Power-up and reset`_).

@@ -110,10 +110,10 @@ Each chain runs from its scan-in pin through the flip-flops in placement
 order to a multiplexer on ``test_mode`` ahead of its scan-out pin. The
 chains are balanced within one flip-flop, so a load or unload takes as many
 shift cycles as the longest chain, and the shorter chains take their first
-bits as padding. In run r6 that is 1,221 shift cycles, 48.8 us at 25 MHz,
-with the chains below.
+bits as padding. In run r6 every chain holds 1,221 flip-flops, so a load
+takes 1,221 shift cycles, 48.8 us at 25 MHz.
 
-.. list-table::
+.. list-table:: Scan chains, run r6
    :header-rows: 1
    :widths: 7 13 13 9 9 49
 
@@ -194,10 +194,10 @@ Chain 7 ends in the ``jtag_tdo`` register, a falling-edge flip-flop of
 not counted in the chain's length and adds no shift cycle. In capture, its
 value is that of the last flip-flop after the capture's falling edge.
 
-The order of every cell is in ``scan_chains.txt``, which is handed over with
-this description. The chain writer (``scripts/write_chains.tcl``) writes it
-from the final routed database by tracing each chain back from its scan-out
-pin, so it shows the chains as built. A line gives the chain, the flip-flop's
+The order of every cell is in ``scan_chains.txt``, written from the final
+database of run r6 and handed over with this description. The chain writer
+(``scripts/write_chains.tcl``) traces each chain back from its scan-out pin,
+so the file shows the chains as built. A line gives the chain, the flip-flop's
 position counted from the scan-in pin, the instance, its clock and edge, the
 cell and its place in microns. A lockup latch has no position and names the
 clock that opens it and its open phase. For example::
@@ -332,8 +332,8 @@ steps (the specification, Memory BIST) add about 20 cycles, so a run
 takes about 2,580 ``clk`` cycles (18.4 us) once the start has reached the
 core. Busy reads 1 from the Update-DR on, and done reaches the status two or
 three ``jtag_tck`` cycles after the run ends, through the synchronizer. In
-the testbench's BIST run on the final netlist of r2, the status scans (one
-every 400 ns) saw busy for 17.6 us.
+the testbench's BIST run on the final netlist of r6, the status scans (one
+every 400 ns) saw busy from 7,578 ns to 25,178 ns, for 17.6 us.
 
 
 Verification
@@ -358,8 +358,15 @@ The check is also run on the final netlist with chains broken on purpose (an
 open scan input, a flip-flop without scan enable, a chain two flip-flops
 short, a falling-edge flip-flop inside a rising segment, a lockup latch of
 the wrong phase and a missing one) and must fail on each of them. On the
-final netlist of r2 it passes through all eight chains and fails on each of
-the six broken cases.
+final netlist of r6 (``make check-scan`` with the scripts of commit a31f532)
+it passes through all eight chains and fails on each of the six broken
+cases. Lines from the passing run and from the case with the missing latch::
+
+   0     fe_data[0]  fe_gain[0]    1221        1  20 fe_clk fall, 553 fe_clk rise, 648 clk rise
+   7     fe_data[7]  jtag_tdo      1221        2  1 tck fall, 1101 clk rise, 119 tck rise
+   scan_shift_sim: PASS in 284 s
+   FAIL  chain 7: 0 lockup latches from clk to tck ahead of u_core.u_jtag_tap.dr_shift[35]$_DFFE_PN0P_
+   scan_shift_sim: FAIL on every broken chain, as it must, in 275 s
 
 Scan capture simulation
 -----------------------
@@ -426,9 +433,11 @@ violation shows only where it changes a captured value. ``rst_n`` and
 
 The check must also fail when the inputs change at the ``clk`` capture edge
 itself, at the fast corner (``tests/cases/capture_broken.txt``,
-``make check-capture-case``). On the final netlist of r2 it gave:
+``make check-capture-case``). Each run plays 2,475 tester cycles with 18
+captures and compares 9,176 strobed bits, of which 8,968 are captured
+flip-flops.
 
-.. list-table::
+.. list-table:: Scan capture simulation on the final netlist, run r6
    :header-rows: 1
    :widths: 26 16 14 16 14 14
 
@@ -441,28 +450,30 @@ itself, at the fast corner (``tests/cases/capture_broken.txt``,
    * - slow
      - 8.0 ns
      - 32 ns
-     - 8,853
-     - 858
+     - 8,968
+     - 800
      - 0
    * - fast
      - 4.0 ns
      - 40 ns
-     - 8,853
-     - 858
+     - 8,968
+     - 800
      - 0
    * - fast, failing case
      - 0 ns after ``clk``
      - 40 ns
-     - 8,853
-     - 858
-     - 8
+     - 8,968
+     - 800
+     - 12
 
-The eight mismatches of the failing case are the first and second stages of
-the ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` synchronizers and two
-registers behind them, which take the new input at the edge. The 858 unknown
-flip-flops depend on an SRAM output. Each run of 2,461 tester cycles takes
-about 6 minutes, so the check takes about 10 minutes on two threads and the
-failing case about 6.
+The twelve mismatches of the failing case are all in the SPI slave: both
+stages of the ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` synchronizers and six
+registers behind them (``sck_last``, ``cs_active_last``, ``frame_active``,
+``miso_enable``, ``bit_count[0]`` and ``rx_shift[0]``), which take the new
+input at the edge. The 800 unknown flip-flops depend on an SRAM output. On
+r6 the check took 804 s on two threads (256 s for the zero-delay reference,
+514 s for the slow run and 407 s for the fast one), and the failing case
+513 s.
 
 BIST through the TAP
 --------------------
@@ -558,8 +569,23 @@ V = 1:
      - 23
      - stuck at 1
 
-The nine runs take 259 us of simulated time and about 0.3 s on the RTL.
-``+test=bist`` passed on both netlists of r2 in sign-off's gate-level
-simulation, as did the three single-fault runs that the nine-macro run
-replaced (``cir_ram1``, ``acc_ram2`` and ``ctx_ram``). The nine-macro run has
-so far run on the RTL only.
+The nine runs take 259 us of simulated time, about 0.3 s on the RTL and about
+10 s on the final netlist.
+
+.. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - testbench run
+     - synthesized netlist
+     - final netlist
+   * - ``+test=bist``
+     - pass from 4 start states
+     - pass from 4 start states
+   * - ``+test=tap +sram_fault=each``
+     - pass from 4 start states
+     - pass from 4 start states
+
+In every ``+sram_fault=each`` run the nine faults of the table above were
+placed in turn, and each BIST run found its own macro alone failing, at the
+fault's word. Sign-off's gate-level check passed on r6 (24 of 24 items).
