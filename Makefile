@@ -291,9 +291,11 @@ check-pinout-case: $(RESULTS)/6_final.odb
 
 # Full sign-off on the final layout, then our own checks. Every check runs
 # whatever the others give, and the target fails if any of them fails.
+# The run's figures go to runs/signoff.csv
+SIGNOFF_CORES ?= 12
 signoff: $(RESULTS)/kollam_tdoa.gds
 	status=0; \
-	signoff run signoff/kollam_tdoa.toml --out build/signoff/kollam_tdoa || status=1; \
+	signoff run signoff/kollam_tdoa.toml --record -j $(SIGNOFF_CORES) --out build/signoff/kollam_tdoa || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 

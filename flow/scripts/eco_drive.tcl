@@ -6,8 +6,11 @@ set driven {}
 set names [lmap inst [$block getInsts] {$inst getName}]
 set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
 set drive_index [llength [lsearch -all -glob $names eco_drive_*]]
-proc buffer_driver {iterm} {
+proc buffer_driver {iterm {master ""}} {
   global block driven drive_master drive_index
+  if {$master eq ""} {
+    set master $drive_master
+  }
   set inst [$iterm getInst]
   set net [$iterm getNet]
   if {[[$inst getMaster] isPad] || [string match radio_delay_* [$inst getName]]
@@ -28,7 +31,7 @@ proc buffer_driver {iterm} {
     }
   }
   set index [incr drive_index]
-  set buffer [odb::dbInst_create $block $drive_master eco_drive_$index]
+  set buffer [odb::dbInst_create $block $master eco_drive_$index]
   $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block eco_drive_${index}_net]
@@ -87,6 +90,29 @@ foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARG
   }
 }
 utl::info FLW 996 "$mode: [expr {[dict size $driven] - $buffered}] weak drivers of long nets buffered"
+
+# Slow edges anywhere
+# Sign-off holds every pin to its Liberty limits, 2.5 ns of slew and 300 fF
+# for the small cells at the slow corner. Small gates and flops that drive
+# 200 to 400 fF of wire reach them whether or not a path fails, so every
+# driver whose edge passes 1.5 ns gets a buffer beside it. On r6's final
+# layout that was 137 drivers, the seven capacitance misses among them,
+# many in the densest rows of the first-path unit, so the buffer is the
+# smaller buf_4.
+set edge_slew 1.5
+set edge_master [[ord::get_db] findMaster sg13g2_buf_4]
+set weak [dict size $driven]
+foreach net [$block getNets] {
+  set iterm [$net getFirstOutput]
+  if {$iterm eq "NULL" || [$net getSigType] ne "SIGNAL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin ne "" && [get_property $pin slew_max] > $edge_slew} {
+    buffer_driver $iterm $edge_master
+  }
+}
+utl::info FLW 966 "$mode: [expr {[dict size $driven] - $weak}] drivers of edges over [format %.1f $edge_slew] ns buffered"
 
 # Radio capture chains
 # The chains were chosen and trimmed on placement estimates after the tree.

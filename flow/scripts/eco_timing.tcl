@@ -76,6 +76,43 @@ proc saved_figures {step} {
   return $figures
 }
 
+# Cells among the named ones that legalization left on top of another cell
+proc overlapping_cells {names} {
+  set block [ord::get_db_block]
+  set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        dict lappend bins $i,$j $inst
+      }
+    }
+  }
+  set found {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set hit 0
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin && !$hit} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin && !$hit} {incr j} {
+        foreach other [dict get $bins $i,$j] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]
+              && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 set figures [mode_figures]
 if {$::env(ECO_REPAIR)} {
   save_figures $figures start
@@ -194,8 +231,38 @@ if {$::env(ECO_REPAIR)} {
       lappend locked $inst
     }
   }
+  # Changed cells stay within 60 um of their old place, since on r5 and r6
+  # legalization moved the upsized TDO enable register about 240 um and an
+  # ECO buffer 280 um. A drive buffer that finds no site that near is taken
+  # out again and its net stays as it was. On r6 those were mostly the CIR
+  # output registers' buffers, in the band under their macro, which is full
+  # (their own sdfrbpq_2, one site wider, found no room there either). The
+  # other cells take the default reach.
   global_route -start_incremental
-  detailed_placement
+  if {[catch {detailed_placement -max_displacement {60 20}}]} {
+    set dropped {}
+    foreach inst [overlapping_cells $changed] {
+      if {![string match eco_drive_* [$inst getName]]} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      set changed [lsearch -all -inline -exact -not $changed [$inst getName]]
+      lappend dropped [[[$input getFirstOutput] getInst] getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    utl::warn FLW 967 "$mode: [llength $dropped] drive buffers found no site within 60 um and were taken out, on [lrange $dropped 0 19]"
+    if {[catch {detailed_placement -max_displacement {60 20}}]} {
+      detailed_placement
+    }
+  }
   global_route -end_incremental
   foreach inst $locked {
     $inst setPlacementStatus PLACED
