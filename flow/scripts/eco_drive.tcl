@@ -5,7 +5,14 @@
 set driven {}
 set names [lmap inst [$block getInsts] {$inst getName}]
 set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
-set drive_index [llength [lsearch -all -glob $names eco_drive_*]]
+# Numbered on from the highest, since an earlier session may have taken
+# some of its buffers out again
+set drive_index 0
+foreach name $names {
+  if {[regexp {^eco_drive_([0-9]+)$} $name -> number]} {
+    set drive_index [expr {max($drive_index, $number)}]
+  }
+}
 proc buffer_driver {iterm {master ""}} {
   global block driven drive_master drive_index
   if {$master eq ""} {
