@@ -136,10 +136,7 @@ foreach pad [$block getInsts] {
 utl::info FLW 942 "$fixed output registers fixed against their pads"
 
 # The first register of each SRAM output beside its pin, outside the halo,
-# because a DOUT pin drives only 64 fF. Its own output then runs 200 to 400
-# um to the logic, over the 300 fF that a size-1 flop may drive (r6: 399 fF
-# on CIR1's dout[28]), and the band there has no room for a buffer later, so
-# it takes the size-2 flop from the start.
+# because a DOUT pin drives only 64 fF
 set fixed 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -162,10 +159,6 @@ foreach macro [$block getInsts] {
       set register [$load getInst]
       if {![$load isInputSignal] || ![is_register $register] || [$register getPlacementStatus] eq "FIRM"} {
         continue
-      }
-      set stronger [[ord::get_db] findMaster [regsub {_1$} [[$register getMaster] getName] _2]]
-      if {$stronger ne "NULL"} {
-        $register swapMaster $stronger
       }
       set site [nearest_site {*}[lrange $start 0 1] [[$register getMaster] getWidth] [lindex $start 2]]
       if {$site eq ""} {
