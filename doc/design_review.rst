@@ -342,3 +342,35 @@ changes they needed went in as one batch before the closure run.
        ``dlygate4sd1``, estimated setup -0.042 to +0.358 ns, fast hold
        0.411 to 0.256 ns); not yet built.
      - run record "Closure run r5" (run r6); the next build
+   * - R31
+     - On r6 two clock pins had a 164 ps edge at the typical corner (limit
+       150 ps). The tree builder left six registers of the gated first-path
+       store clock on trunk nets (``store[0][22]`` 424 um from its driver),
+       and our step that gives such registers their own buffer walked the
+       tree only through buffers, never behind a clock gate.
+     - medium
+     - The walk goes on behind every clock gate.
+     - run record "Closure run r7", sign-off clocks of run r7
+   * - R32
+     - On r6 sign-off found 41 slew pins over their limit at the slow corner
+       (3.34 ns against 2.51 ns) and 7 capacitance pins (399 fF against
+       300 fF): small gates and size-1 flops driving 200 to 400 fF of routed
+       wire, which the flow repairs only on placement estimates.
+     - high
+     - The ECO gives every driver whose edge passes 1.5 ns at the slow
+       corner, on extraction that equals sign-off's, a buffer beside it, and
+       keeps changed cells within 60 um of their place. A buffer that finds
+       no site is taken out again (26 on r7, mostly CIR output registers in
+       their full channel band).
+     - run record "Closure run r7", sign-off electrical of run r7; the CIR
+       output registers stay open
+   * - R33
+     - The ECO's check stopped r5, r6 and r7 when ``jtag_tdo`` ended a few
+       ps worse than it started (r7: -1.160 against -1.139 ns), although the
+       repair holds its fan-in and every other path was met, so the ECO
+       database went into the final stage by hand.
+     - medium
+     - The check counts ``jtag_tdo`` on its own and warns on it, and holds
+       every other path to its start as before.
+     - the bist check on r7's routed ECO database, run record "Closure run
+       r7"

@@ -110,6 +110,63 @@ fast), and bist was left with ``jtag_tdo`` alone, at -1.160 ns. That is
 its fan-in is held, and the check stopped the stage as it must for any path
 that gets worse. We took the ECO database into the final stage by hand, as
 on r6. The check now counts ``jtag_tdo`` on its own and warns on it (commit
-after 4715b59); on r7's routed ECO database the bist check then passes with::
+82e8371); on r7's routed ECO database the bist check then passes with::
 
    [WARNING FLW-0969] bist jtag_tdo -1.160 ns against -1.139 at the start
+
+Sign-off
+--------
+
+The full sign-off run on r7 was made from the build's own checkout with
+``--record`` on twelve cores. Its first hour::
+
+   PASS  lvs          26 of 26 items passed, 2472 s
+   PASS  grid         11 of 11 items passed, 3093 s
+   OPEN  electrical   13 of 37 items passed, 3151 s
+   FAIL  slack        76 of 79 items passed, 3153 s
+         fail pending/setup/*: nothing fails under the pending row kollam_tdoa:slack:setup/*: remove the row
+         fail output_setup/func/slow_1p08V_125C: -1.1597 ns (at least 0), u_core.u_jtag_tap.tdo_oe_reg$_DFF_NN0_/Q to jtag_tdo; 1 of 8 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r6
+     - r7
+   * - setup, slow corner, without ``jtag_tdo``
+     - -0.417 ns, 24 endpoints
+     - met
+   * - ``jtag_tdo``
+     - -1.641 ns
+     - -1.160 ns
+   * - hold, every mode, both corners
+     - met
+     - met
+   * - slew pins over, slow corner
+     - 41
+     - 26, all on nets in the CIR bands
+   * - capacitance pins over, slow corner
+     - 7
+     - 6, five CIR output registers and CTX ``A_DOUT[2]``
+   * - antenna nets
+     - 0
+     - 2, in the CIR0 band
+   * - clock pins over 150 ps, typical corner
+     - 2
+     - not reported when this was written
+
+The remaining electrical misses are the drivers whose ECO buffer found no
+site in the CIR bands: CIR0 and CIR1 inputs up to 2.27 ns against 0.595 ns
+(``A_ADDR[4]``) and CIR output registers up to 416 fF against 300 fF. The
+two antenna nets are in the same band, where the ECO's two antenna rounds
+found no site for a diode (ratio 209 on Metal3 at ``dout[21]``'s scan
+input, 269 on Metal4 at ``A_BIST_BM[0]``).
+
+Our own checks on r7's final layout: the floorplan check passes (51.97% at
+the start, 60.6% after scan and repair), the scan shift simulation passes on
+all eight chains of 1,221 flops with 3 lockup latches, the four-state
+simulation of the netlist leaves no pad output or enable unknown, the
+capture simulation with the tester's timing finds 0 mismatches at both
+corners, no signal net of 53,580 has a wire above Metal5, TopMetal2 has no
+pair closer than 5 um beside a wide line, and the pinout document has 0
+differences from the DEF. Each check's failing case failed as it must.

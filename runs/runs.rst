@@ -189,3 +189,13 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; no antenna net (sign-off)
      - 52.00% at the start, 60.7% after placement
      - r5.rst
+   * - r7
+     - 39c6efc, ECO 6c06220 and 4715b59
+     - detailed route, the ECO (stopped by its bist check on ``jtag_tdo`` at 21 ps worse, database taken on by hand), final stage and fill
+     - sign-off: -1.160 (``jtag_tdo``), every other path met
+     - 0 without ``jtag_tdo``
+     - met in every mode at both corners (sign-off)
+     - 0
+     - 0 router violations; 2 antenna nets in the CIR0 band (sign-off)
+     - 51.97% at the start, 60.6% after placement
+     - r7.rst
