@@ -118,7 +118,8 @@ Sign-off
 --------
 
 The full sign-off run on r7 was made from the build's own checkout with
-``--record`` on twelve cores. Its first hour::
+``--record`` on twelve cores. Its first hour, and the clock check, which
+now finds no clock pin over its limit::
 
    PASS  lvs          26 of 26 items passed, 2472 s
    PASS  grid         11 of 11 items passed, 3093 s
@@ -126,6 +127,8 @@ The full sign-off run on r7 was made from the build's own checkout with
    FAIL  slack        76 of 79 items passed, 3153 s
          fail pending/setup/*: nothing fails under the pending row kollam_tdoa:slack:setup/*: remove the row
          fail output_setup/func/slow_1p08V_125C: -1.1597 ns (at least 0), u_core.u_jtag_tap.tdo_oe_reg$_DFF_NN0_/Q to jtag_tdo; 1 of 8 endpoints miss
+   FAIL  clocks       32 of 33 items passed, 3774 s
+         fail pending/*: nothing fails under the pending row kollam_tdoa:clocks: remove the row
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +156,7 @@ The full sign-off run on r7 was made from the build's own checkout with
      - 2, in the CIR0 band
    * - clock pins over 150 ps, typical corner
      - 2
-     - not reported when this was written
+     - 0
 
 The remaining electrical misses are the drivers whose ECO buffer found no
 site in the CIR bands: CIR0 and CIR1 inputs up to 2.27 ns against 0.595 ns

@@ -34,7 +34,7 @@ runs/r4.rst).
 | `jtag_tdo` | 40% of TCK outside the pins | -1.160 ns slow, the best of three attempts (pad 3.42 ns into 3.25 pF, clock pad fall arc 1.75 ns) | 6c06220, r7 (runs/jtag_tdo.rst) |
 | front-end capture | data 1.0 to 6.5 ns after each edge | setup met on every falling-edge and rising-edge register at the slow corner (r6: -0.028 ns, R30); hold met at fast | 6c06220, r7 |
 | modes | func, shift, capture, bist closed at both corners | setup met in shift and capture, and in func and bist but for `jtag_tdo`; hold met in every mode at both corners | 6c06220, r7 |
-| clock tree | clock-pin slew at most 150 ps (typical), port skew | 2 of 9,772 clock pins at 164 ps (typical) on r6, fixed since (R31) | b356816, r6 |
+| clock tree | clock-pin slew at most 150 ps (typical), port skew | every clock pin within 150 ps (typical), port skew met, the radio registers listed under `[[timing.offset]]` (r6: 2 pins at 164 ps, R31) | 6c06220, r7 |
 | slew, capacitance, fanout | Liberty's limits | 26 slew pins (15 of them CIR0 and CIR1 inputs, worst 2.27 ns against 0.595 ns) and 6 capacitance pins (CIR output registers, worst 416 fF against 300 fF), all in the full CIR channel bands; r6: 41 and 7, mostly elsewhere | 6c06220, r7 |
 | antennas | none | 2 nets in the CIR0 channel band (ratio 209 and 269 against 200) | 6c06220, r7 |
 | instances before scan | about 31,000 (bar 62,000) | 36,562 logic cells at RTL freeze; 46,939 as synthesis counts them, with buffers and ties | 9066a71, r2; f122392, r4 synthesis |
@@ -95,13 +95,14 @@ The ECO's check stopped on `jtag_tdo`, 21 ps worse than at the start with
 every other path met, so its database was taken into the final stage by
 hand (R33, fixed since). When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, grid, coverage,
-bench, parasitics and corners. Slack fails only on `jtag_tdo` (-1.160 ns,
+bench, parasitics, corners, exceptions, constrained and sdc, and clocks
+but for its pending row, which matches nothing now (R31). Slack fails only on `jtag_tdo` (-1.160 ns,
 pending) and on the setup row of the pending list, which now matches
 nothing: every other path meets setup in every mode, and hold is met in
 every mode at both corners. Electrical is open on 26 slew and 6
 capacitance pins, and antenna fails on 2 nets, all in the channel bands of
-the CIR macros. The rest of the run (power, ir, clocks, drc and others) had
-not reported. There is one level, so flat timing across a hierarchy does
+the CIR macros. The rest of the run (power, ir, macros, gatesim, mutants,
+rtl and drc) had not reported. There is one level, so flat timing across a hierarchy does
 not apply.
 
 From r6 to r7 (runs/r7.rst, design review R29 to R33): the gearbox
@@ -123,8 +124,6 @@ Open, in the order we will take them:
   cell, clock path, enable path; runs/jtag_tdo.rst). The clock pad's fall
   arc at the 1.5 ns TCK edge (1.75 ns) and the output pad's enable arc into
   3 pF (3.42 ns) alone exceed the 4.8 ns budget, so the row stays pending.
-- The clock-pin slew fix (R31) is in r7, whose clocks result had not come
-  when this was written.
 - Our own IR run reads the `VSS` drop about twice as high as sign-off's
   (r6: 16.04 mV against 8.01 mV), for a reason not yet found.
 - Diode sites reserved before global placement, so that every pin facing a
