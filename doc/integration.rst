@@ -192,14 +192,14 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r6 it takes 6.44 ns at the slow corner with a
-1.5 ns TCK edge (sign-off's -1.641 ns against the 4.8 ns budget), and
-6.64 ns with sign-off's 0.2 ns clock uncertainty. The TCK
+which fits 20 MHz, but in run r7 it takes 5.96 ns at the slow corner with a
+1.5 ns TCK edge (sign-off's -1.160 ns against the 4.8 ns budget), and
+6.16 ns with sign-off's 0.2 ns clock uncertainty. The TCK
 period must therefore be at least ten times that::
 
-   T_tck >= 10 * (6.64 ns + 0.18 ns/pF * (C - 3 pF))
+   T_tck >= 10 * (6.16 ns + 0.18 ns/pF * (C - 3 pF))
 
-At 3 pF TCK may run at most at 15.0 MHz, and at 10 pF at most at 12.6 MHz.
+At 3 pF TCK may run at most at 16.2 MHz, and at 10 pF at most at 13.5 MHz.
 
 The radio outputs change only after a rising edge of ``fe_clk`` and are
 closed into 10 pF. A heavier radio load comes out of the radio's 13.0 ns in
@@ -470,49 +470,37 @@ the build that is handed over.
 Open items
 ==========
 
-The latest full build, run r6 (commit b356816), is not signed off. Its
-sign-off run found hold and recovery met in every mode at both corners, no
-antenna violation, LVS clean, every supply pin connected and the static drop
-within its limit, and the BIST runs pass on the final netlist. These misses
-matter outside the chip:
+The latest full build, run r7 (commit 6c06220), is not signed off. Its
+sign-off run found setup met on every path but ``jtag_tdo``, hold met in
+every mode at both corners, every clock pin within its slew limit, LVS clean
+and every supply pin connected. These misses matter outside the chip:
 
-.. list-table:: Open items, run r6 (slow corner)
+.. list-table:: Open items, run r7 (slow corner)
    :header-rows: 1
    :widths: 26 30 44
 
    * - item
      - figure
      - what it means outside the chip
-   * - core setup in func, capture and bist
-     - -0.417 ns at 24 endpoints in func (TNS -2.42 ns), worst in the
-       first-path unit
-     - At 1.08 V and 125 C the slowest core paths need about 7.56 ns, not
-       7.142 ns, which is 132 MHz. That is still above the 124.8 MHz below
-       which the FIFO overflows.
-   * - falling-edge radio capture
-     - ``fall_data[0]`` -0.022 ns, and -0.028 ns into the scan input of
-       ``fall_data[10]``, both from ``fe_data[0]``
-     - ``fe_data[0]`` must be valid 6.47 ns after the launching edge instead
-       of 6.5 ns. The other radio inputs meet the interface timing.
    * - ``jtag_tdo``
-     - -1.641 ns
-     - TCK at most 15.0 MHz into 3 pF (see `Board loads`_).
+     - -1.160 ns
+     - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
    * - slew and capacitance
-     - 41 pins over the slew limit (worst 3.34 ns against 2.507 ns on a core
-       gate) and 7 over the capacitance limit (worst 399 fF against 300 fF on
-       a ``cir_ram1`` output register), a few also at the typical and fast
-       corners
+     - 26 pins over the slew limit (worst 2.27 ns against 0.595 ns at a
+       ``cir_ram0`` address input) and 6 over the capacitance limit (worst
+       416 fF against 300 fF on a ``cir_ram1`` output register), all beside
+       the CIR macros
      - None at the pins. They are to be fixed inside the chip.
-   * - clock-pin slew
-     - 2 of 9,772 clock pins at 164 ps (typical corner) against 150 ps
-     - None at the pins.
+   * - antennas
+     - 2 nets beside ``cir_ram0`` (ratio 209 and 269 against 200)
+     - None at the pins. They are to be fixed inside the chip.
    * - DRC
-     - not reported by r6's sign-off run (r3 was clean)
-     - The GDS of r6 cannot go to the foundry until DRC is reported clean.
+     - not yet reported by r7's sign-off run (r3 was clean)
+     - The GDS of r7 cannot go to the foundry until DRC is reported clean.
    * - signal layers
      - 40 ports on TopMetal2
      - None. Sign-off's layer check counts the signal ports on their bond
-       pads. Our own check finds no signal wire above Metal5 on r6.
+       pads. Our own check finds no signal wire above Metal5 on r7.
 
 Three more things are open. The hand-off views were last
 written from r2, so the LEF, Liberty and SPEF for the package and the board

@@ -91,8 +91,8 @@ pins. Times count from the rising edge of the clock named.
 All pins are timed with a 0.3 to 1.5 ns edge at the pin and 3 pF on each
 output, except ``fe_gain`` and ``fe_rx_en``, which are timed into 10 pF.
 
-In run r6 ``jtag_tdo`` is valid 1.64 ns too late for the JTAG window at the
-slow corner (6.44 ns from the falling ``jtag_tck`` edge at the pin, with a
+In run r7 ``jtag_tdo`` is valid 1.16 ns too late for the JTAG window at the
+slow corner (5.96 ns from the falling ``jtag_tck`` edge at the pin, with a
 1.5 ns clock edge). Until that is closed, the tester must run TCK at 15 MHz
 or less, where the last 40% of the period starts 6.67 ns after the falling
 edge.
