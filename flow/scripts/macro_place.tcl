@@ -62,9 +62,10 @@ lassign [macro_size $rpq0] rpq_width rpq_height
 lassign [macro_size $ctx] ctx_width ctx_height
 
 # North stacks, flush with the top edge, a routing channel of two halos between
-# and a band of four rows in its middle for the antenna diodes of the pins that
-# face it (channels.tcl)
-set diode_band [expr {4 * $::row_height}]
+# and a band of seven rows in its middle for the antenna diodes of the pins that
+# face it (channels.tcl). The band also holds the SRAM output registers, and
+# with four rows the CIR band had no room left for the ECO's buffers (r7).
+set diode_band [expr {7 * $::row_height}]
 set stack_gap [expr {2 * $halo + $diode_band}]
 place_on_grid $cir1 $core_x0 [expr {$core_y1 - $cir_height}] R0
 place_on_grid $cir0 $core_x0 [expr {$core_y1 - 2 * $cir_height - $stack_gap}] R0
