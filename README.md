@@ -40,15 +40,15 @@ runs/r4.rst).
 | instances before scan | about 31,000 (bar 62,000) | 36,562 logic cells at RTL freeze; 46,939 as synthesis counts them, with buffers and ties | 9066a71, r2; f122392, r4 synthesis |
 | starting utilization | 52% | 51.97% of the frozen outline; 60.6% after scan and repair | 6c06220, r7 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | 6c06220, r7 |
-| peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes on r6; our own run on r6: BIST 145.5 mW, tracked blinks 118.4 mW at the fast corner (doc/power.rst) | b356816, r6 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r6 (VDD 8.56 mV, VSS 8.01 mV); our own run on r6: VDD 1.07%, VSS 1.52% at the BIST peak, which reads VSS about twice as high as sign-off for a reason not yet found | b356816, r6 |
+| peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes on r7 (144 mW in its BIST window); our own run on r6: BIST 145.5 mW, tracked blinks 118.4 mW at the fast corner (doc/power.rst) | 6c06220, r7; b356816, r6 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r7 (VDD 8.67 mV, VSS 8.35 mV at the fast corner); our own run on r6: VDD 1.07%, VSS 1.52% at the BIST peak, which reads VSS about twice as high as sign-off for a reason not yet found | 6c06220, r7; b356816, r6 |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | b356816 bench |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | b356816 bench |
 | samples dropped in the workload | 0 | 0 | b356816 bench |
 | scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches; shift simulation through every chain of r7's final netlist; capture simulation with the tester's timing, 0 mismatches at both corners | 6c06220, r7 (make check-scan, make check-capture) |
-| memory BIST from the TAP | every macro passes on the routed netlist | gatesim 24 of 24 on the synthesized and final netlists | b356816, r6 |
+| memory BIST from the TAP | every macro passes on the routed netlist | gatesim 24 of 24 on the synthesized and final netlists, with a fault in each macro in turn (`+test=tap +sram_fault=each`) | 6c06220, r7 |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 96.2% branches on r7's sign-off; 98.5% lines, 96.8% branches, 27 of 30 and 16 of 20 mutants with the faster testbench of 3c9c5ed (function checks only) | 6c06220, r7; 3c9c5ed |
-| equivalence, LVS, grid | clean | pass | 6c06220, r7 |
+| equivalence, LVS, grid, macros | clean | pass | 6c06220, r7 |
 | crossings | every crossing has its scheme | 16 of 16 | 6c06220, r7 |
 | DRC | clean, no waiver | clean on r3: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads are not counted) | b5ed311, r3 |
 | signal layers | Metal1 to Metal5 | core signals on Metal2 to Metal5 (our own check: 0 of 53,580 nets above Metal5 on r7); the 40 signal ports sit on their bond pads on TopMetal2, which sign-off counts (listed with a tool reason) | 6c06220, r7 |
@@ -95,14 +95,14 @@ The ECO's check stopped on `jtag_tdo`, 21 ps worse than at the start with
 every other path met, so its database was taken into the final stage by
 hand (R33, fixed since). When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, grid, coverage,
-bench, parasitics, corners, exceptions, constrained and sdc, and clocks
-but for its pending row, which matches nothing now (R31). Slack fails only on `jtag_tdo` (-1.160 ns,
+bench, parasitics, corners, exceptions, constrained, sdc, macros, power,
+gatesim and ir, and clocks but for its pending row, which matches nothing
+now (R31). Slack fails only on `jtag_tdo` (-1.160 ns,
 pending) and on the setup row of the pending list, which now matches
 nothing: every other path meets setup in every mode, and hold is met in
 every mode at both corners. Electrical is open on 26 slew and 6
 capacitance pins, and antenna fails on 2 nets, all in the channel bands of
-the CIR macros. The rest of the run (power, ir, macros, gatesim, mutants,
-rtl and drc) had not reported. There is one level, so flat timing across a hierarchy does
+the CIR macros. Mutants, rtl and drc had not reported. There is one level, so flat timing across a hierarchy does
 not apply.
 
 From r6 to r7 (runs/r7.rst, design review R29 to R33): the gearbox
