@@ -173,3 +173,23 @@ capture simulation with the tester's timing finds 0 mismatches at both
 corners, no signal net of 53,580 has a wire above Metal5, TopMetal2 has no
 pair closer than 5 um beside a wide line, and the pinout document has 0
 differences from the DEF. Each check's failing case failed as it must.
+
+Our own power run on r7's final netlist (``make power``, fast corner,
+sign-off's parasitics) gives 145.2 mW in the BIST window and 118.0 mW in
+the tracked blinks, and these drops at the measured power (the limit there
+is 1.6%, which is 2% at 1.25 times the power)::
+
+   power_ir: VDD drop 13.68 mV, 1.037% of 1.32 V (within 1.6%), worst at FILLER_231_2013 (1333, 1240)
+   power_ir: VSS drop 18.46 mV, 1.399% of 1.32 V (within 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
+   power_ir: VDD drop 14.74 mV, 1.117% of 1.32 V (within 1.6%), worst at FILLER_231_2013 (1333, 1240)
+   power_ir: VSS drop 20.77 mV, 1.573% of 1.32 V (within 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
+
+The first pair is the tracked blinks, the second BIST. ``VSS`` in BIST is
+within 0.03% of the limit, and 4.7 mV above r6's figure at the same clock
+buffer, while sign-off's IR check on the same layout reads 8.67 mV on
+``VDD`` and 8.35 mV on ``VSS``. The two analyses differ by 2.5 times on
+``VSS``, and we have not found why. The case at three times the activity
+stops as it must (``VSS`` 62.30 mV, FLW-0962).
+
+Sign-off on r7 also passed power, ir, macros, gatesim (24 of 24, a fault in
+each macro in turn), mutants and rtl.

@@ -41,7 +41,7 @@ runs/r4.rst).
 | starting utilization | 52% | 51.97% of the frozen outline; 60.6% after scan and repair | 6c06220, r7 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | 6c06220, r7 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes on r7 (144 mW in its BIST window); our own run on r6: BIST 145.5 mW, tracked blinks 118.4 mW at the fast corner (doc/power.rst) | 6c06220, r7; b356816, r6 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r7 (VDD 8.67 mV, VSS 8.35 mV at the fast corner); our own run on r6: VDD 1.07%, VSS 1.52% at the BIST peak, which reads VSS about twice as high as sign-off for a reason not yet found | 6c06220, r7; b356816, r6 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r7 (VDD 8.67 mV, VSS 8.35 mV at the fast corner); our own run on r7: VDD 1.40%, VSS 1.97% at 1.25 times the BIST peak, VSS 2.5 times sign-off's for a reason not yet found | 6c06220, r7 (runs/r7.rst) |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | b356816 bench |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | b356816 bench |
 | samples dropped in the workload | 0 | 0 | b356816 bench |
@@ -96,13 +96,13 @@ every other path met, so its database was taken into the final stage by
 hand (R33, fixed since). When this was written the run had passed lock,
 design, size, structure, equiv, placement, crossings, lvs, grid, coverage,
 bench, parasitics, corners, exceptions, constrained, sdc, macros, power,
-gatesim and ir, and clocks but for its pending row, which matches nothing
+gatesim, ir, mutants and rtl, and clocks but for its pending row, which matches nothing
 now (R31). Slack fails only on `jtag_tdo` (-1.160 ns,
 pending) and on the setup row of the pending list, which now matches
 nothing: every other path meets setup in every mode, and hold is met in
 every mode at both corners. Electrical is open on 26 slew and 6
 capacitance pins, and antenna fails on 2 nets, all in the channel bands of
-the CIR macros. Mutants, rtl and drc had not reported. There is one level, so flat timing across a hierarchy does
+the CIR macros. DRC had not reported. There is one level, so flat timing across a hierarchy does
 not apply.
 
 From r6 to r7 (runs/r7.rst, design review R29 to R33): the gearbox
@@ -124,8 +124,9 @@ Open, in the order we will take them:
   cell, clock path, enable path; runs/jtag_tdo.rst). The clock pad's fall
   arc at the 1.5 ns TCK edge (1.75 ns) and the output pad's enable arc into
   3 pF (3.42 ns) alone exceed the 4.8 ns budget, so the row stays pending.
-- Our own IR run reads the `VSS` drop about twice as high as sign-off's
-  (r6: 16.04 mV against 8.01 mV), for a reason not yet found.
+- Our own IR run reads the `VSS` drop 2.5 times as high as sign-off's
+  (r7: 20.77 mV against 8.35 mV in BIST), for a reason not yet found, and
+  by its own figure `VSS` is within 0.03% of the limit.
 - Diode sites reserved before global placement, so that every pin facing a
   channel gets one (r5 served 541 pins; 203 found no free site).
 - The signal-layer check counts the bond-pad ports on TopMetal2 (a `tool:`
