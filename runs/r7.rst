@@ -193,3 +193,16 @@ stops as it must (``VSS`` 62.30 mV, FLW-0962).
 
 Sign-off on r7 also passed power, ir, macros, gatesim (24 of 24, a fault in
 each macro in turn), mutants and rtl.
+
+The run ended after 115 minutes of DRC, which found nothing but the 836
+``Pad.fR`` markers inside the kit's pads that sign-off does not count::
+
+   PASS  drc          3 of 3 items passed, 6914 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       27 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL kollam_tdoa (not signed off): 24 passed; failed: antenna, slack, clocks; open: routing, electrical
+
+Slack and clocks failed only on the pending rows for setup and clock-pin
+slew, which r7 closed and which are removed since. Left open are
+``jtag_tdo``, the CIR bands' slew, capacitance and antenna misses, and the
+layer check's bond-pad ports (a ``tool:`` row).

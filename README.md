@@ -23,10 +23,9 @@ Timing targets are at the slow corner (1.08 V, 125 C), and hold is also checked
 at the fast corner. Figures marked r7 come from the full sign-off run on r7,
 the build of commit 6c06220 with the ECO's drive-buffer numbering of 4715b59
 (`--record`, twelve cores; runs/r7.rst, runs/signoff.csv), or where the row
-says so from our own checks on r7's final layout. That run had not ended
-when this table was written, and rows that it had not reached yet keep their
-r6 figures (commit b356816, runs/r5.rst) or r3 figures (commit b5ed311,
-runs/r4.rst).
+says so from our own checks on r7's final layout. Rows that name another
+run keep its figures: r6 (commit b356816, runs/r5.rst), r4 synthesis or r2
+(commit 9066a71, runs/first_pass.rst).
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -50,7 +49,7 @@ runs/r4.rst).
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% lines, 96.2% branches on r7's sign-off; 98.5% lines, 96.8% branches, 27 of 30 and 16 of 20 mutants with the faster testbench of 3c9c5ed (function checks only) | 6c06220, r7; 3c9c5ed |
 | equivalence, LVS, grid, macros | clean | pass | 6c06220, r7 |
 | crossings | every crossing has its scheme | 16 of 16 | 6c06220, r7 |
-| DRC | clean, no waiver | clean on r3: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads are not counted) | b5ed311, r3 |
+| DRC | clean, no waiver | clean: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads, where a bond pad meets its I/O cell, are not counted by sign-off); the run took 115 minutes | 6c06220, r7 |
 | signal layers | Metal1 to Metal5 | core signals on Metal2 to Metal5 (our own check: 0 of 53,580 nets above Metal5 on r7); the 40 signal ports sit on their bond pads on TopMetal2, which sign-off counts (listed with a tool reason) | 6c06220, r7 |
 | pinout | 64 pads as doc/pinout.rst | 0 differences from the DEF | 6c06220, r7 (make check-pinout) |
 
@@ -93,16 +92,20 @@ the ECO's drive-buffer numbering of 4715b59, made from a checkout of that
 commit with `--record` after its timing ECO, the final stage and the fill.
 The ECO's check stopped on `jtag_tdo`, 21 ps worse than at the start with
 every other path met, so its database was taken into the final stage by
-hand (R33, fixed since). When this was written the run had passed lock,
-design, size, structure, equiv, placement, crossings, lvs, grid, coverage,
-bench, parasitics, corners, exceptions, constrained, sdc, macros, power,
-gatesim, ir, mutants and rtl, and clocks but for its pending row, which matches nothing
-now (R31). Slack fails only on `jtag_tdo` (-1.160 ns,
-pending) and on the setup row of the pending list, which now matches
-nothing: every other path meets setup in every mode, and hold is met in
-every mode at both corners. Electrical is open on 26 slew and 6
-capacitance pins, and antenna fails on 2 nets, all in the channel bands of
-the CIR macros. DRC had not reported. There is one level, so flat timing across a hierarchy does
+hand (R33, fixed since). The run ended with
+
+    SIGNOFF FAIL kollam_tdoa (not signed off): 24 passed; failed: antenna, slack, clocks; open: routing, electrical
+
+It passed lock, design, size, structure, equiv, placement, crossings, lvs,
+grid, coverage, bench, parasitics, corners, exceptions, constrained, sdc,
+macros, power, gatesim, ir, mutants, rtl, drc and goals. Slack and clocks
+failed only on two pending rows that matched nothing any more (setup and
+clock-pin slew, both closed on r7), which are removed since: every path but
+`jtag_tdo` (-1.160 ns, pending) meets setup in every mode, hold is met in
+every mode at both corners, and every clock pin is within its slew limit.
+Antenna fails on 2 nets, and electrical is open on 26 slew and 6
+capacitance pins, all in the channel bands of the CIR macros (now in the
+pending list). There is one level, so flat timing across a hierarchy does
 not apply.
 
 From r6 to r7 (runs/r7.rst, design review R29 to R33): the gearbox
