@@ -196,6 +196,6 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 without ``jtag_tdo``
      - met in every mode at both corners (sign-off)
      - 0
-     - 0 router violations; 2 antenna nets in the CIR0 band (sign-off)
+     - 0 router violations; sign-off DRC clean; 2 antenna nets in the CIR0 band (sign-off)
      - 51.97% at the start, 60.6% after placement
      - r7.rst
