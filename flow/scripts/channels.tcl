@@ -68,3 +68,107 @@ proc channel_bands {} {
   }
   return $bands
 }
+
+# Rows lying wholly inside a band, nearest the pin macro's edge first, or
+# farthest from it first with far set
+proc band_rows {band {far 0}} {
+  lassign $band x0 y0 x1 y1 pin_macro facing
+  set pin_box [$pin_macro getBBox]
+  set pin_y [expr {[$pin_box yMin] > $y1 ? [$pin_box yMin] : [$pin_box yMax]}]
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
+    }
+  }
+  if {[llength $rows] == 0} {
+    utl::error FLW 922 "the channel band under [$pin_macro getName] holds no row"
+  }
+  set order [expr {$far ? "-decreasing" : "-increasing"}]
+  return [lmap entry [lsort -integer $order -index 0 $rows] {lindex $entry 1}]
+}
+
+# The pin macro's connected input pins across a band, as {run x iterm},
+# farthest from the channel's mouth first, since their wires run longest
+# along the channel. A band end at the core's edge is closed.
+proc band_input_pins {band} {
+  lassign $band x0 y0 x1 y1 pin_macro facing
+  set core [[ord::get_db_block] getCoreArea]
+  set open_ends {}
+  if {$x0 > [$core xMin]} {
+    lappend open_ends $x0
+  }
+  if {$x1 < [$core xMax]} {
+    lappend open_ends $x1
+  }
+  set pins {}
+  foreach iterm [$pin_macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x >= $x0 && $x <= $x1} {
+      set run [tcl::mathfunc::min {*}[lmap end $open_ends {expr {abs($x - $end)}}]]
+      lappend pins [list $run $x $iterm]
+    }
+  }
+  return [lsort -integer -decreasing -index 0 $pins]
+}
+
+# Taken x spans of each row of a band: {row {{x0 x1} ...} ...}
+proc band_taken {band rows} {
+  lassign $band x0 y0 x1 y1
+  set taken [dict create]
+  foreach row $rows {
+    dict set taken $row {}
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    foreach row $rows {
+      set rbox [$row getBBox]
+      if {[$box yMin] < [$rbox yMax] && [$box yMax] > [$rbox yMin]} {
+        dict lappend taken $row [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  return $taken
+}
+
+# The free site nearest x for a cell of the given width, in the rows in their
+# order, within reach of x: {row left}, or an empty list
+proc band_free_site {band rows taken x width reach} {
+  lassign $band x0 y0 x1 y1
+  foreach row $rows {
+    set rbox [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set rx0 [expr {max([$rbox xMin], $x0)}]
+    set rx1 [expr {min([$rbox xMax], $x1)}]
+    set origin [$rbox xMin]
+    set centre [expr {$origin + (($x - $width / 2 - $origin) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width <= $reach} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {$centre + $sign * $step * $site_width}]
+        set right [expr {$left + $width}]
+        if {$left < $rx0 || $right > $rx1} {
+          continue
+        }
+        set free 1
+        foreach span [dict get $taken $row] {
+          if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          return [list $row $left]
+        }
+      }
+    }
+  }
+  return {}
+}

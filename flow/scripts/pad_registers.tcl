@@ -42,12 +42,15 @@ proc source_registers {pin depth} {
   return $found
 }
 
-# Keep-out boxes: macros with their halos
+# Keep-out boxes: macros with their halos, and the diodes reserved in the
+# channel bands (tapcell.tcl)
 set ::blocked {}
 foreach inst [$block getInsts] {
+  set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
     lappend ::blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  } elseif {[string match channel_diode_* [$inst getName]]} {
+    lappend ::blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 proc is_free {x0 y0 x1 y1} {
