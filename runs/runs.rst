@@ -199,3 +199,13 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; sign-off DRC clean; 2 antenna nets in the CIR0 band (sign-off)
      - 51.97% at the start, 60.6% after placement
      - r7.rst
+   * - r8
+     - 39c6efc, flow e5689bd
+     - global routing (stopped in detailed routing)
+     - -1.258 after the tree (``jtag_tdo``)
+     - n/a
+     - not run
+     - not run
+     - not run
+     - 69 CIR0 pins without a channel diode at global routing
+     - r8.rst

@@ -119,10 +119,12 @@ Open, in the order we will take them:
 
 - The CIR macros' channel bands are full. The ECO's buffers for 26 drivers
   there found no site within 60 um and were taken out again, which leaves
-  the electrical misses above and two antenna nets without a diode.
-  Size-2 output registers (commit 4a7b45d, taken back in c7a6268) left no
-  room for two diodes at global routing. The bands need more rows, or fewer
-  cells in them.
+  the electrical misses above and two antenna nets without a diode. Bands of
+  seven rows (r8, runs/r8.rst) did not help CIR0, whose band the placer
+  fills to 89% whatever its height. Commit c11223d reserves every channel
+  diode at the floorplan and repairs the nets whose edges global routing
+  shows over the bars (on r8's tree CIR0's `A_ADDR[4]` went from 1.31 to
+  0.16 ns); its build r9 is under way.
 - `jtag_tdo` (R1, R14) misses by 1.160 ns, the best of three attempts (pad
   cell, clock path, enable path; runs/jtag_tdo.rst). The clock pad's fall
   arc at the 1.5 ns TCK edge (1.75 ns) and the output pad's enable arc into
@@ -130,10 +132,9 @@ Open, in the order we will take them:
 - Our own IR run reads the `VSS` drop 2.5 times as high as sign-off's
   (r7: 20.77 mV against 8.35 mV in BIST), for a reason not yet found, and
   by its own figure `VSS` is within 0.03% of the limit.
-- Diode sites reserved before global placement, so that every pin facing a
-  channel gets one (r5 served 541 pins; 203 found no free site).
 - The signal-layer check counts the bond-pad ports on TopMetal2 (a `tool:`
-  row, with our own check beside it).
+  row, with our own check beside it). Tried again with signoff 1.6d on r7's
+  layout (`--only routing`): the same 40 ports are counted.
 - CI: the testbench now compiles in 51 s instead of 10 minutes, and a fresh
   clone took 1,203 s on six cores (was 2,769 s on the CI machine).
 - The hand-off views were last written from r2.
