@@ -6,14 +6,38 @@ source scripts/power_report.tcl
 set limit_pct 1.6
 
 # Each net is fed at its block pins, which are exactly the bond pads over
-# its six core supply pads (scripts/power_sources.tcl checks that). The
-# pads' own current is left out, as they draw on the I/O supplies too.
+# its six core supply pads (scripts/power_sources.tcl checks that)
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+
+# The pads' own current is left out, as they draw on the I/O supplies too.
+# We stop their pins after the power report rather than zero their power,
+# because set_pdnsim_inst_power adds to the cell's own power. Their leakage
+# (under 0.1 uW) stays in.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[string match PAD* [[$inst getMaster] getType]]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+    foreach pin [get_pins -quiet -of_objects [sta::find_instance [$inst getName]]] {
+      sta::set_power_pin_activity $pin 0.0 0.0
+    }
+  }
+}
+
+# Grid resistance goes back to the kit's technology LEF, because the flow's
+# setRC.tcl, a fit for signal wires, is also written into the database's
+# layers by set_layer_rc (Metal1 1.37 ohm per square against 0.135, vias 2
+# ohm against 20). PDNSim reads the estimator's figure first, so that one is
+# cleared.
+set kit_db [odb::dbDatabase_create]
+odb::read_lef $kit_db $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+foreach kit_layer [[$kit_db getTech] getLayers] {
+  if {[$kit_layer getType] ni {ROUTING CUT}} {
+    continue
+  }
+  set layer [[ord::get_db_tech] findLayer [$kit_layer getName]]
+  $layer setResistance [$kit_layer getResistance]
+  foreach scene [sta::scenes] {
+    est::set_layer_rc_cmd $layer $scene 0.0 [est::layer_capacitance $layer $scene]
   }
 }
 

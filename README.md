@@ -40,7 +40,7 @@ run keep its figures: r6 (commit b356816, runs/r5.rst), r4 synthesis or r2
 | starting utilization | 52% | 51.97% of the frozen outline; 60.6% after scan and repair | 6c06220, r7 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | 6c06220, r7 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes on r7 (144 mW in its BIST window); our own run on r6: BIST 145.5 mW, tracked blinks 118.4 mW at the fast corner (doc/power.rst) | 6c06220, r7; b356816, r6 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r7 (VDD 8.67 mV, VSS 8.35 mV at the fast corner); our own run on r7: VDD 1.40%, VSS 1.97% at 1.25 times the BIST peak, VSS 2.5 times sign-off's for a reason not yet found | 6c06220, r7 (runs/r7.rst) |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r7 (VDD 8.67 mV, VSS 8.35 mV at the fast corner); our own run on r7 with the kit's layer resistances: VDD 0.83%, VSS 0.80% at 1.25 times the BIST peak (was VSS 1.97% with the flow's resistances) | 6c06220, r7 (runs/ir_compare.rst) |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | b356816 bench |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | b356816 bench |
 | samples dropped in the workload | 0 | 0 | b356816 bench |
@@ -129,9 +129,12 @@ Open, in the order we will take them:
   cell, clock path, enable path; runs/jtag_tdo.rst). The clock pad's fall
   arc at the 1.5 ns TCK edge (1.75 ns) and the output pad's enable arc into
   3 pF (3.42 ns) alone exceed the 4.8 ns budget, so the row stays pending.
-- Our own IR run reads the `VSS` drop 2.5 times as high as sign-off's
-  (r7: 20.77 mV against 8.35 mV in BIST), for a reason not yet found, and
-  by its own figure `VSS` is within 0.03% of the limit.
+- Our own IR run read the `VSS` drop 2.5 times as high as sign-off's on r7
+  (20.77 mV against 8.35 mV in BIST). The cause was the layer resistances
+  that the flow writes into the database (Metal1 ten times the kit's, vias a
+  tenth); with the kit's figures our run gives VDD 8.74 mV and VSS 8.43 mV
+  on r7 (runs/ir_compare.rst). Our BIST power stays 0.8% above sign-off's,
+  mostly in the core clock tree's buffers, for a reason not yet traced.
 - The signal-layer check counts the bond-pad ports on TopMetal2 (a `tool:`
   row, with our own check beside it). Tried again with signoff 1.6d on r7's
   layout (`--only routing`): the same 40 ports are counted.
