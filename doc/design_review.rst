@@ -6,8 +6,10 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R9 were shown on the first plan,
 and R10 to R14 on the plan once those were fixed. Every fix is now part of the
 Kollam-TDOA specification. The last column names the testbench runs by their
-plusargs and the sign-off reports that cover each finding. A run or report
-marked "planned" does not exist yet.
+plusargs and the sign-off reports that cover each finding, and each figure
+there names the run that made it. Every testbench run named passed in the
+full sign-off run on r7 (commit 6c06220), on the RTL and on the synthesized
+and final netlists. The findings still open are listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +29,10 @@ marked "planned" does not exist yet.
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - run record "Design review paths on the final layout": -1.181 ns at
-       the slow corner, open and listed in signoff/pending; ``+test=tap``
-       reading ``IDCODE``, ``BYPASS`` and the MBIST status at
-       20 MHz
+     - open. Sign-off timing of r7 reads -1.160 ns in func and bist at the
+       slow corner (r2: -1.181 ns), and the row stands in the pending list.
+       ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
+       20 MHz, with scans paused in Pause-DR and Pause-IR
    * - R2
      - ``fe_data`` hold at the falling-edge capture registers. Their clock
        comes through the pad's fall arc (0.30 to 0.48 ns fast) while new data
@@ -40,9 +42,11 @@ marked "planned" does not exist yet.
      - Each edge budgeted on its own, with the radio's edge rate stated and
        set in the constraints. DDR registers on a short branch of their own,
        delay cells on the data to the falling-edge registers.
-     - run record "Design review paths on the final layout": rising edge
-       closed, falling edge +0.025 ns hold at the fast corner but -0.226 ns
-       setup at the slow one, open and listed
+     - sign-off timing of r7, where the falling-edge registers have
+       +0.229 ns of setup at the slow corner (``fall_data[4]``) and +0.203 ns
+       of hold at the fast one, the rising-edge registers +0.693 and
+       +0.967 ns. Closed (r2: -0.226 ns setup, run record "Design review
+       paths on the final layout")
    * - R3
      - ``spi_miso`` and ``spi_irq`` at 3.0 ns out of ``clk`` into 5 pF have
        3.94 ns inside, against 4.12 to 4.19 ns for clock-to-output and the
@@ -51,9 +55,10 @@ marked "planned" does not exist yet.
      - Host and test outputs closed into 3 pF (pad 3.17 ns), output
        registers placed against their pads, budget counted from the mean
        clock arrival.
-     - run record "Design review paths on the final layout": +0.122 ns on
-       ``spi_miso`` at the slow corner, closed; ``+test=capacity`` for register, context, CIR and queue
-       access over SPI
+     - sign-off timing of r7, with ``spi_miso`` at +0.135 ns and ``spi_irq``
+       at +0.270 ns at the slow corner, closed (r2: +0.122 ns).
+       ``+test=capacity`` for register, context, CIR and queue access over
+       SPI
    * - R4
      - Work after the lag passes did not scale with ``LAG_COUNT``. 384 fixed
        cycles on the buffer gave 762 + 384 = 1,146 of 933 cycles at 12 and
@@ -63,8 +68,10 @@ marked "planned" does not exist yet.
        found from a 64-entry result store, carrier loop run during
        accumulation, ``LAG_COUNT`` limited to 4, 8, 12 or 16. The RTL adds
        three cycles to the passes at every count, and the chip is built at 4.
-     - ``+test=workload`` at ``LAG_COUNT`` 4, and in the extra bench
-       configurations at 8 and 16 (planned)
+     - ``+test=workload`` in r7's sign-off, at ``LAG_COUNT`` 4 (tracked
+       release 2,035 cycles, cold search 16,132) and in the extra bench
+       builds of its coverage check at 8 (1,019 and 8,131) and 16 (511 and
+       4,067), with no sample dropped. A build at 12 has not been run
    * - R5
      - A TAP start of BIST lands on a live accumulator access in about 89% of
        cycles, the macros forbid an access around a ``*_BIST_EN`` edge, and
@@ -76,8 +83,9 @@ marked "planned" does not exist yet.
        low one cycle each side of the ``*_BIST_EN`` edge, and on exit
        empties the queue, leaving every context zero. Host reads during BIST
        give zero and ``bist_busy``.
-     - ``+test=bist``, which starts BIST at random cycles of tracked traffic
-       with an assertion on the BIST entry in each memory wrapper, and
+     - ``+test=bist``, which starts BIST at three random points of tracked
+       traffic, from a blink's accumulation to the end of its search, with
+       an assertion on the BIST entry in each memory wrapper, and
        ``+test=tap +sram_fault=each``, which injects a fault into each of the
        nine macros in turn and checks its first failing address and a pass
        for the other eight
@@ -90,9 +98,10 @@ marked "planned" does not exist yet.
        as Gray. FIFO words carry the low bits of their cycle number, and the
        FIFO is flushed without a pointer reset. Clock loss or overflow aborts
        a blink not yet past its SFD as a miss and sends every anchor to cold.
-     - ``+test=case +case=softreset`` and ``+test=case +case=fe_stop``
-       (``fe_clk`` stopped for 1 us) with several anchors, every report and
-       context against the reference model
+     - ``+test=case +case=softreset`` (three anchors) and ``+test=case
+       +case=fe_stop`` (two anchors, ``fe_clk`` stopped for 1 us), every
+       report, window and context against the reference model, and
+       ``+test=resets``, whose FIFO overflow sends both tracked anchors cold
    * - R7
      - A soft reset in the middle of a CIR write (cycle 1,200 after the SFD)
        left a torn window and a tracker waiting forever for a result. It also
@@ -103,8 +112,8 @@ marked "planned" does not exist yet.
        ``cir_valid``, so the anchor's next blink is scheduled. The derotator
        is loaded at every blink start.
      - ``+test=case +case=softreset``, and ``+test=sweep`` with soft resets
-       at nine points from 2,000 cycles before the SFD to 1,450 cycles after
-       it (not every cycle yet)
+       at nine points from 800 cycles before the SFD decision to 1,450 cycles
+       after it, 1,200 among them
    * - R8
      - The TAP accepted a BIST start while ``rst_n`` held ``mbist`` in reset,
        so BIST ran unrequested on release or the request was lost.
@@ -122,9 +131,10 @@ marked "planned" does not exist yet.
      - medium
      - ``sg13g2_dlhq_1`` (transparent high) ahead of a falling-edge segment,
        ``sg13g2_dllrq_1`` ahead of a rising-edge one.
-     - run record "Design review paths on the final layout" (about 20 ns of
-       shift hold through every lockup latch at both corners), and
-       ``make check-scan`` through every chain of the final netlist, closed
+     - sign-off timing of r7, with +19.7 ns of shift hold through each of the
+       three lockup latches at the slow corner and +19.9 ns at the fast one.
+       ``make check-scan`` passes through every chain of r7's final netlist
+       and fails on a latch of the wrong polarity. Closed
    * - R10
      - An anchor turned tracked at its first cold detection, before its clock
        offset was known. With a 100 ms period (49,920,000 samples) and 20 ppm
@@ -134,8 +144,9 @@ marked "planned" does not exist yet.
      - high
      - An acquiring state. The anchor turns tracked only after a second
        arrival gives its interval error.
-     - ``+test=workload``, four anchors from a cold start with every report
-       and context against the reference model
+     - ``+test=workload``, in which anchors 0 and 1 go from a cold start
+       through acquiring to tracked beside two anchors seeded tracked, every
+       report and context against the reference model
    * - R11
      - A cold accumulation, which starts well ahead of the preamble, was never
        restarted. Noise symbols stayed in the sum and buried the first blink,
@@ -143,8 +154,8 @@ marked "planned" does not exist yet.
      - high
      - In cold mode, ``RESTART_SYMBOLS`` finished symbols in a row without
        class +1 restart the accumulation.
-     - ``+test=case +case=late_first_blink``, with the first blink seeded
-       24,000 samples early
+     - ``+test=case +case=late_first_blink``, in which the host expects the
+       first blink 24,000 samples early and opens a window of 30,000
    * - R12
      - A falling-edge segment placed after a rising-edge flip-flop takes that
        flip-flop's new value in the first shift cycle, so its captured value
@@ -152,10 +163,11 @@ marked "planned" does not exist yet.
      - medium
      - Falling-edge flip-flops head their chain. The ``jtag_tdo`` register
        ends chain 7 as a retiming stage that adds no shift cycle.
-     - ``make check-scan`` on the final netlist, which also checks that no
-       falling-edge flip-flop follows a rising-edge one, and ``make
-       check-capture``, which captures with the tester's timing on the
-       routed netlist
+     - ``make check-scan`` on r7's final netlist (eight chains of 1,221
+       flops), which also fails where a falling-edge flip-flop follows a
+       rising-edge one, and ``make check-capture``, which captures with the
+       tester's timing on r7's routed netlist (0 mismatches at both
+       corners)
    * - R13
      - A host read of a CIR window could mix two blinks, when the tracker
        wrote the anchor's new window in the middle of the burst.
@@ -173,10 +185,11 @@ marked "planned" does not exist yet.
      - ``sg13g2_IOPadTriOut16mA``, which the pad Liberty shows faster than
        the 30 mA pad at 3 pF (about 3.15 against 3.37 ns at the slow corner).
        The path stays open until the timing run closes it.
-     - run record "jtag_tdo against its budget": three attempts (pad cell,
-       clock path, enable path) all miss by 1.16 ns or more, because the
-       clock pad's fall arc and the pad's enable arc alone exceed the budget;
-       open with R1
+     - open with R1. The run record "jtag_tdo against its budget" shows
+       three attempts (pad cell, clock path, enable path) that all miss by
+       1.16 ns or more on r2, because the clock pad's fall arc and the pad's
+       enable arc alone exceed the budget. On r7 the path reads -1.160 ns, so
+       a tester runs TCK at 16.2 MHz at most into 3 pF
 
 Findings after the first full pass
 ----------------------------------
@@ -199,9 +212,9 @@ changes they needed went in as one batch before the closure run.
        samples off.
      - high
      - The arrival is taken from the detected SFD symbol.
-     - ``+test=case +case=sfd_early_late,fe_stop_after_decision`` (one
-       anchor's SFD a symbol early, another's a symbol late), which fails on
-       the earlier RTL by exactly 508 samples
+     - ``+test=case +case=sfd_early_late,fe_stop_after_decision``, whose
+       first case has one anchor's SFD a symbol early and another's a
+       symbol late
    * - R16
      - An event (soft reset, stream event) in the roughly 200 cycles between a
        blink's update and the next arm was counted as a miss by the model but
@@ -212,7 +225,8 @@ changes they needed went in as one batch before the closure run.
        whose start has passed by the next arm is a late miss. Model and RTL
        follow the same rule.
      - the same run, whose second case stops ``fe_clk`` 780, 820 and 900
-       cycles after three decisions (update, context scan, next blink armed)
+       ``fe_clk`` cycles after three decisions (update, context scan, next
+       blink armed)
    * - R17
      - The tracker's update had no stated bound under host load.
      - medium
@@ -220,23 +234,24 @@ changes they needed went in as one batch before the closure run.
        and 2,487 to the next arm, since the tracker always takes the memory
        ports first. A blink due before that is a late miss.
      - ``+test=case +case=update_load``, 16 tracked blinks with a CIR or
-       context burst at 8.75 MHz SCK each (2,285 to 2,288 cycles measured at
-       the pins)
+       context burst at 8.75 MHz SCK each, 2,285 to 2,288 cycles measured at
+       the pins in r7's sign-off
    * - R18
      - The MBIST pass bit was combinational ahead of its crossing into
        ``tck``.
      - medium
      - Pass, fail and first failing address are registers in ``clk``.
-     - sign-off crossings on the closure run, and ``+test=tap
-       +sram_fault=each``
+     - sign-off crossings of r7 (16 of 16, the MBIST result qualified into
+       ``tck``), and ``+test=tap +sram_fault=each``
    * - R19
      - The BIST data bit drove about 350 macro pins across the core from one
        register (-0.77 ns after the first tree).
      - medium
      - A register stage for the BIST inputs beside each macro. The BIST
        compares one cycle later and still runs at 140 MHz.
-     - ``+test=bist``, ``+test=tap +sram_fault=each``, and sign-off timing
-       of the closure run
+     - ``+test=bist`` and ``+test=tap +sram_fault=each``, and sign-off
+       timing of r7, where setup is met on every path but ``jtag_tdo``
+       (cts1: -0.77 ns on the BIST data)
    * - R20
      - Setup in func missed by 0.64 ns after routing against -0.004 ns at
        placement. The flow's setup repair after global routing had strung
@@ -244,7 +259,9 @@ changes they needed went in as one batch before the closure run.
      - high
      - Repair after global routing by sizing and pin swaps only, in our own
        hook; the flow's own repair there is off.
-     - run record "Closure run r3"
+     - run record "Closure run r3" (setup repaired there by resizing 306
+       cells and swapping 116 pins), and sign-off timing of r7, where setup
+       is met on every path but ``jtag_tdo``
    * - R21
      - Eight mutants survived the bars.
      - low
@@ -252,7 +269,8 @@ changes they needed went in as one batch before the closure run.
        and a clock stall across the SFD decision, in ``+test=sweep``. The
        other survivors are argued equivalent or out of reach in the run
        record "Closure run r3".
-     - sign-off mutants
+     - sign-off mutants of r7, which catch 27 of 30 and 16 of 20. The seven
+       survivors are the ones argued in the run record "Closure run r3"
    * - R22
      - Ten SRAM input nets kept antenna violations after five repair rounds
        in r3. Their pins face the channel between a stacked pair, which had
@@ -263,7 +281,10 @@ changes they needed went in as one batch before the closure run.
        after the repair on the global routes every input pin facing the
        band gets a diode beside it, the pins farthest from the channel's
        mouth first.
-     - run record "Closure run r4"
+     - open. The sign-off of r7 finds 2 antenna nets in the CIR0 band (ratio
+       209 and 269 against 200), which is too full for their diodes, and the
+       row stands in the pending list. Bands of seven rows left 69 CIR0 pins
+       without a diode on r8 (run record "Closure run r8")
    * - R23
      - On r3's extracted layout capture and func missed setup by up to
        0.85 ns. Gates of the gearbox and derotator split by a macro and its
@@ -273,7 +294,8 @@ changes they needed went in as one batch before the closure run.
      - The ECO gives each weak driver of a long net on a failing path a
        strong buffer beside it. The counter's upper 32 bits increment ahead
        from the registers (same function, bench passes).
-     - run record "Closure run r4"
+     - run record "Closure run r4", and sign-off timing of r7, where setup
+       is met on every path but ``jtag_tdo`` (r3: -0.801 ns)
    * - R24
      - The radio capture chains were set on placement estimates after the
        tree, and on r3's extracted layout five falling-edge registers missed
@@ -281,7 +303,9 @@ changes they needed went in as one batch before the closure run.
      - medium
      - The ECO exchanges the last cell of a chain whose register misses on
        extracted parasitics for the delay that best balances setup and hold.
-     - run record "Closure run r4"
+     - run record "Closure run r4", and sign-off timing of r7 (falling-edge
+       registers +0.229 ns setup at the slow corner, +0.203 ns hold at the
+       fast one)
    * - R25
      - The die script sized the core from each synthesis, so the closure
        batch's RTL grew the frozen outline by 0.06% (r3) and 0.11% (r4),
@@ -289,14 +313,16 @@ changes they needed went in as one batch before the closure run.
      - medium
      - The floorplan script sets the outline frozen at RTL freeze, and the
        floorplan check holds the core area to it.
-     - sign-off goals on r3; ``make check-floorplan`` on the next build
+     - sign-off goals of r7 (core 2,940,743 um2, the frozen outline) and
+       ``make check-floorplan`` on r7 (51.97% at the start)
    * - R26
      - The 160 radio chain cells were held when the hooks connected the
        grid, so their supply pins were on no net in the database and
        sign-off could not count their current.
      - medium
      - The ECO connects every supply pin with held cells released.
-     - sign-off grid and ir on r3; the next full sign-off run
+     - sign-off grid of r7 (every supply pin on its net) and sign-off ir of
+       r7 (8.67 mV on ``VDD``, 8.35 mV on ``VSS`` in the BIST window)
    * - R27
      - On r4's repaired database capture still missed setup by 0.499 ns
        through about 30 gate stages from the gearbox's tag compare to
@@ -307,8 +333,9 @@ changes they needed went in as one batch before the closure run.
      - The first group is computed with the word's time and registered with
        it, the rounding added to the tag's part before the block's part, so
        that no adder sits behind the select (same function).
-     - ``+test=sweep`` and the other bench runs, sign-off mutants, and
-       sign-off timing of run r6
+     - ``+test=sweep`` and the other bench runs, sign-off mutants of r7,
+       and sign-off timing of r7, where every ``head_group`` register has
+       +0.544 ns of setup or more
    * - R28
      - The ECO's routing step left 31 hold delay cells' nets unrouted on r4:
        the detailed router routes a net only along its guides, and the nets
@@ -320,8 +347,9 @@ changes they needed went in as one batch before the closure run.
        the netlist globally again, which routes exactly the nets without a
        wire (599 on r4) and gives each a guide; it stops if a changed net
        is still without one.
-     - the ECO's routing step on r4's repaired database, run record
-       "Closure run r5"
+     - the ECO's routing step, which routed every changed net on r5 and r6
+       (515 on r6) and stops as it must on r4's repaired database without the
+       global routing (run record "Closure run r5")
    * - R29
      - On r6 the gearbox's group counter still misses setup by 0.133 ns in
        func and capture: its upper 32 bits increment through a ripple of
@@ -329,19 +357,25 @@ changes they needed went in as one batch before the closure run.
      - high
      - Each byte of the upper 32 bits increments when every bit below it
        is set, so that no carry ripples through more than eight bits (same
-       function, bench passes). Not yet built.
-     - run record "Closure run r5" (run r6); the next build
+       function, bench passes).
+     - sign-off timing of r7, where every ``head_group`` register meets
+       setup with +0.544 ns or more in func and capture (r6: -0.241 ns at
+       ``head_group[37]``), with the change in the run record "Closure run
+       r7"
    * - R30
      - On r6 ``fall_data[0]`` misses setup by 0.036 ns at the slow corner:
        its chain's last cell also feeds the scan input of scan chain 0
        (``fall_data[10]``, the chain's first register), and the ECO trims
        only chains whose cells have a single load.
      - medium
-     - The ECO trims that chain on the worse of its two paths. Tried in a
-       bist session on r6's routed ECO database (the last cell to
+     - The ECO trims that chain on the worse of its two paths. Tried first in
+       a bist session on r6's routed ECO database (the last cell to
        ``dlygate4sd1``, estimated setup -0.042 to +0.358 ns, fast hold
-       0.411 to 0.256 ns); not yet built.
-     - run record "Closure run r5" (run r6); the next build
+       0.411 to 0.256 ns).
+     - sign-off timing of r7, where ``fall_data[0]`` has +0.337 ns and
+       ``fall_data[10]``'s scan input +0.341 ns of setup at the slow corner,
+       and +0.283 and +0.285 ns of hold at the fast one (r6: -0.022 and
+       -0.028 ns), with the change in the run record "Closure run r7"
    * - R31
      - On r6 two clock pins had a 164 ps edge at the typical corner (limit
        150 ps). The tree builder left six registers of the gated first-path
@@ -350,7 +384,9 @@ changes they needed went in as one batch before the closure run.
        tree only through buffers, never behind a clock gate.
      - medium
      - The walk goes on behind every clock gate.
-     - run record "Closure run r7", sign-off clocks of run r7
+     - sign-off clocks of r7, where every clock pin is within 150 ps (worst
+       119.8 ps at the typical corner, 164 ps on r6), with the change in the
+       run record "Closure run r7"
    * - R32
      - On r6 sign-off found 41 slew pins over their limit at the slow corner
        (3.34 ns against 2.51 ns) and 7 capacitance pins (399 fF against
@@ -362,8 +398,11 @@ changes they needed went in as one batch before the closure run.
        keeps changed cells within 60 um of their place. A buffer that finds
        no site is taken out again (26 on r7, mostly CIR output registers in
        their full channel band).
-     - run record "Closure run r7", sign-off electrical of run r7; the CIR
-       output registers stay open
+     - open. The sign-off of r7 finds no slew or capacitance miss outside the
+       CIR bands (r6: 41 and 7 pins), but 26 slew pins (CIR0 ``A_ADDR[4]``
+       2.27 ns against 0.595 ns) and 6 capacitance pins (416 fF against
+       300 fF) inside them, where the drive buffers found no site. The row
+       stands in the pending list (run record "Closure run r7")
    * - R33
      - The ECO's check stopped r5, r6 and r7 when ``jtag_tdo`` ended a few
        ps worse than it started (r7: -1.160 against -1.139 ns), although the
@@ -372,5 +411,18 @@ changes they needed went in as one batch before the closure run.
      - medium
      - The check counts ``jtag_tdo`` on its own and warns on it, and holds
        every other path to its start as before.
-     - the bist check on r7's routed ECO database, run record "Closure run
-       r7"
+     - the bist check on r7's routed ECO database, which passes with a
+       warning on ``jtag_tdo`` (-1.160 against -1.139 ns), run record
+       "Closure run r7"
+
+Open findings
+-------------
+
+These findings are still open on r7, each with its row in the pending list:
+
+- R1 and R14: ``jtag_tdo`` misses by 1.160 ns, since the two pad arcs alone
+  exceed the 40% budget.
+- R22: two antenna nets in the CIR0 channel band, which has no site for
+  their diodes.
+- R32: 26 slew and 6 capacitance pins in the CIR channel bands, whose drive
+  buffers found no site.
