@@ -68,11 +68,29 @@ proc is_free {x0 y0 x1 y1} {
 }
 
 # Nearest free site from a point on the core edge, walking along the edge
-# and then inward one row at a time
-proc nearest_site {x y width inward} {
+# and then inward one row at a time. With rows given, the walk goes outward
+# along the edge and tries that many rows inward at each step, so that an
+# SRAM's output registers form a block under its pins. Row by row, CTX's
+# registers on r9 stood up to 523 um along the row from their pins, and its
+# A_DOUT[2] drove 65 fF against 64 fF (r10: 11 um at most).
+proc nearest_site {x y width inward {rows 0}} {
   global core site_width row_height
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  if {$rows > 0} {
+    for {set step 0} {$step < 4000} {incr step} {
+      foreach sign {1 -1} {
+        set px [expr {$x + $sign * $step * $site_width}]
+        for {set depth 0} {$depth < $rows} {incr depth} {
+          set py [expr {$y + ($inward eq "up" ? $depth : -$depth) * $row_height}]
+          if {[is_free $px $py [expr {$px + $width}] [expr {$py + $row_height}]]} {
+            return [list $px $py]
+          }
+        }
+      }
+    }
+    return {}
+  }
   for {set depth 0} {$depth < 400} {incr depth} {
     for {set step 0} {$step < 4000} {incr step} {
       foreach sign {1 -1} {
@@ -163,7 +181,7 @@ foreach macro [$block getInsts] {
       if {![$load isInputSignal] || ![is_register $register] || [$register getPlacementStatus] eq "FIRM"} {
         continue
       }
-      set site [nearest_site {*}[lrange $start 0 1] [[$register getMaster] getWidth] [lindex $start 2]]
+      set site [nearest_site {*}[lrange $start 0 1] [[$register getMaster] getWidth] [lindex $start 2] 8]
       if {$site eq ""} {
         utl::error FLW 943 "no free site near [$macro getName] for [$register getName]"
       }
