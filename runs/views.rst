@@ -1,5 +1,80 @@
-Hand-off views from r2 (views1)
-===============================
+Hand-off views
+==============
+
+Views from r9
+-------------
+
+``make views`` wrote every hand-off view from the final database of r9 (the
+build of commit c11223d), and ``make read-views`` read each one back with
+the tool that consumes it. ``make read-views-case`` then failed on its two
+planted faults, as it must. The views carry r9's one timing miss
+(``jtag_tdo``, pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back by
+     - result on r9
+   * - LEF
+     - OpenROAD ``read_lef``
+     - block of 2448 by 2448 um, 40 signal pins
+   * - Liberty, slow and fast
+     - OpenSTA, the block in a wrapper
+     - 8 outputs timed, latest clock to output 7.984 ns slow, 5.364 ns fast
+   * - netlist with SPEF, slow, typical and fast
+     - OpenSTA, ``read_spef`` on the written netlist
+     - 53,510 nets extracted, every routed net annotated
+   * - SDC, each mode
+     - OpenSTA ``read_sdc``, each mode at each corner
+     - see below
+
+Worst slack of the written netlist, SPEF and SDC (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - hold slow
+     - setup typical
+     - hold typical
+     - setup fast
+     - hold fast
+   * - func
+     - -1.147 (``jtag_tdo``)
+     - 0.090
+     - met
+     - 0.067
+     - met
+     - 0.018
+   * - shift
+     - met
+     - 0.090
+     - met
+     - 0.067
+     - met
+     - 0.021
+   * - capture
+     - met
+     - 0.090
+     - met
+     - 0.067
+     - met
+     - 0.035
+   * - bist
+     - -1.147 (``jtag_tdo``)
+     - 0.090
+     - met
+     - 0.067
+     - met
+     - 0.018
+
+These agree with sign-off's timing of r9 (``jtag_tdo`` -1.1473 ns in func
+and bist at the slow corner, every other path met).
+
+Views from r2 (views1)
+----------------------
 
 ``make views`` wrote every hand-off view from the final database of r2, and
 ``make read-views`` read each one back with the tool that consumes it. The
