@@ -139,17 +139,11 @@ def build(work, netlist):
     stamp = work / "obj/inputs.sha"
     if program.exists() and stamp.exists() and stamp.read_text() == digest:
         return program
-    # Only the netlist's nets are traced. Verilator 5.046 stops with an internal error
-    # (V3Localize, AstVarRef not under function) when it traces the bench, whose tests
-    # run as forked processes.
-    config = work / "bench.vlt"
-    config.write_text("`verilator_config\n" + "".join(
-        f'tracing_off -file "*{path.name}"\n' for path in sorted((ROOT / "tb").glob("*"))))
     # Synthesis names most nets with a leading underscore, which Verilator leaves out of a trace unless told
     command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
                "--timescale", "1ns/1ps", "--top-module", "kollam_tdoa_tb", "--output-split", "20000", "--output-groups", "4",
-               "-Mdir", str(work / "obj"), "-j", "2", str(config), *map(str, sources), str(main), "-o", "Vpower"]
+               "-Mdir", str(work / "obj"), "-j", "2", *map(str, sources), str(main), "-o", "Vpower"]
     run(command, work / "build.log")
     stamp.write_text(digest)
     return program
