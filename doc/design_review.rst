@@ -29,8 +29,9 @@ and final netlists. The findings still open are listed at the end.
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - open. Sign-off timing of r7 reads -1.160 ns in func and bist at the
-       slow corner (r2: -1.181 ns), and the row stands in the pending list.
+     - open. Sign-off timing of r9 reads -1.147 ns in func and bist at the
+       slow corner (r7: -1.160 ns, r2: -1.181 ns), and the row stands in the
+       pending list.
        ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
        20 MHz, with scans paused in Pause-DR and Pause-IR
    * - R2
@@ -188,8 +189,9 @@ and final netlists. The findings still open are listed at the end.
      - open with R1. The run record "jtag_tdo against its budget" shows
        three attempts (pad cell, clock path, enable path) that all miss by
        1.16 ns or more on r2, because the clock pad's fall arc and the pad's
-       enable arc alone exceed the budget. On r7 the path reads -1.160 ns, so
-       a tester runs TCK at 16.2 MHz at most into 3 pF
+       enable arc alone exceed the budget. On r9 the path reads -1.147 ns
+       (r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
+       3 pF)
 
 Findings after the first full pass
 ----------------------------------
@@ -277,14 +279,13 @@ changes they needed went in as one batch before the closure run.
        no rows, so the repair's diodes landed 100 to 200 um away on the far
        side of the lower macro.
      - medium
-     - Each pin-facing channel is four rows wider than its two halos, and
-       after the repair on the global routes every input pin facing the
-       band gets a diode beside it, the pins farthest from the channel's
-       mouth first.
-     - open. The sign-off of r7 finds 2 antenna nets in the CIR0 band (ratio
-       209 and 269 against 200), which is too full for their diodes, and the
-       row stands in the pending list. Bands of seven rows left 69 CIR0 pins
-       without a diode on r8 (run record "Closure run r8")
+     - Each pin-facing channel is seven rows wider than its two halos, and
+       the floorplan reserves a fixed diode in the band for every input pin
+       facing it, before any cell is placed. After the repair on the global
+       routes each pin is joined to its reserved diode.
+     - sign-off antenna of r9, which finds no net over the ratio (r7: 2
+       nets in the CIR0 band). All 744 reserved diodes were joined (run
+       record "Closure run r9"; r8 left 69 CIR0 pins without a diode)
    * - R23
      - On r3's extracted layout capture and func missed setup by up to
        0.85 ns. Gates of the gearbox and derotator split by a macro and its
@@ -398,11 +399,13 @@ changes they needed went in as one batch before the closure run.
        keeps changed cells within 60 um of their place. A buffer that finds
        no site is taken out again (26 on r7, mostly CIR output registers in
        their full channel band).
-     - open. The sign-off of r7 finds no slew or capacitance miss outside the
-       CIR bands (r6: 41 and 7 pins), but 26 slew pins (CIR0 ``A_ADDR[4]``
-       2.27 ns against 0.595 ns) and 6 capacitance pins (416 fF against
-       300 fF) inside them, where the drive buffers found no site. The row
-       stands in the pending list (run record "Closure run r7")
+     - open on one pin. The sign-off of r9 finds no slew miss and one
+       capacitance pin, CTX ``A_DOUT[2]`` at 65.38 fF against 64 fF (r7: 26
+       slew and 6 capacitance pins in the CIR bands). Global routing now
+       repairs the nets whose edges pass the bars (216 on r9), and the last
+       pin comes from its output register's placement, fixed in commit
+       2eb2a10 and not yet built to sign-off. The row stands in the pending
+       list (run record "Closure run r9")
    * - R33
      - The ECO's check stopped r5, r6 and r7 when ``jtag_tdo`` ended a few
        ps worse than it started (r7: -1.160 against -1.139 ns), although the
@@ -418,11 +421,9 @@ changes they needed went in as one batch before the closure run.
 Open findings
 -------------
 
-These findings are still open on r7, each with its row in the pending list:
+These findings are still open on r9, each with its row in the pending list:
 
-- R1 and R14: ``jtag_tdo`` misses by 1.160 ns, since the two pad arcs alone
+- R1 and R14: ``jtag_tdo`` misses by 1.147 ns, since the two pad arcs alone
   exceed the 40% budget.
-- R22: two antenna nets in the CIR0 channel band, which has no site for
-  their diodes.
-- R32: 26 slew and 6 capacitance pins in the CIR channel bands, whose drive
-  buffers found no site.
+- R32: one capacitance pin, CTX ``A_DOUT[2]`` at 65.38 fF against 64 fF,
+  whose fix (commit 2eb2a10) is not yet built to sign-off.

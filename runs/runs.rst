@@ -209,3 +209,13 @@ area after the stage; utilization counts cells and macros over the core.
      - not run
      - 69 CIR0 pins without a channel diode at global routing
      - r8.rst
+   * - r9
+     - 39c6efc, flow c11223d
+     - detailed route, the ECO, final stage and fill, from an empty build folder; full sign-off from 54b5f9f
+     - sign-off: -1.147 (``jtag_tdo``), every other path met
+     - 0 without ``jtag_tdo``
+     - met in every mode at both corners (sign-off, worst 0.016)
+     - 0
+     - 0 router violations; sign-off DRC clean; no antenna net; one capacitance pin (CTX ``A_DOUT[2]``, 65.38 fF against 64 fF)
+     - 51.97% at the start, 60.8% after placement
+     - r9.rst
