@@ -87,3 +87,56 @@ drives a ``buf_4`` that the repair put halfway to its register, 217 um
 away. Commit 2eb2a10 searches eight rows at each step outward, and on
 r10's placement every SRAM output's first load is within 68 um of its pin
 (r9: 303 um).
+
+Own checks
+----------
+
+``make signoff`` ran our own checks after the command, on r9's final
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r9
+     - its failing case
+   * - check-floorplan
+     - pass: 51.97% at the start, 60.8% after scan and repair
+     - fails, 4 faults found
+   * - check-tm2
+     - pass: 248 TopMetal2 shapes, 0 spacing violations
+     - fails, 1 violation found
+   * - check-scan
+     - pass: 8 chains of 1,221 flops, 3 lockup latches, shifted through
+       every chain of the final netlist in 292 s
+     - fails on every broken chain
+   * - four-state, four-state-netlist
+     - pass: every pad output and enable known after reset, RTL and final
+       netlist
+     - fails, unknown pad pins
+   * - check-layers
+     - pass: 0 of 53,470 nets above Metal5
+     - fails, 1 of 2 nets
+   * - check-pinout
+     - pass: 64 pads, 0 differences from doc/pinout.rst
+     - fails, 1 difference
+   * - check-capture
+     - pass: 2,475 tester cycles with 18 captures, 0 mismatches with SDF at
+       both corners, 605 s
+     - (case running at the time of writing)
+   * - power
+     - could not run (see below)
+     - not a valid result (see below)
+
+Our own power run could not be made. The simulation of the final netlist
+with a SAIF trace stops Verilator 5.046 with an internal error::
+
+   %Error: Internal Error: tb/kollam_tdoa_tb.sv:585:7: ../V3Localize.cpp:210: AstVarRef not under function
+
+A process whose first statement is a delay, and that writes traced signals
+through the SPI or JTAG host's tasks, gets its trace activity setter placed
+outside its function. The testbench of commit 3c9c5ed runs each test as a
+forked process, which begins with such a delay. Without a trace the same
+sources build. Its failing case, three times the activity, stopped for want
+of the activity file, so it shows nothing on r9. Sign-off's own power and
+IR checks pass on r9 (143.24 mW, VDD 8.35 mV, VSS 6.97 mV).
