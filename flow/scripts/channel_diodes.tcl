@@ -71,12 +71,9 @@ foreach band $bands {
       utl::warn FLW 923 "no free site within 200 um for the diode of [$pin_macro getName]/[[$iterm getMTerm] getName]"
       continue
     }
-    lassign $site row left
-    set diode [odb::dbInst_create $block $diode_master channel_diode_added_$added]
-    $diode setOrient [$row getOrient]
-    $diode setLocation $left [[$row getBBox] yMin]
-    $diode setPlacementStatus FIRM
+    set diode [band_place_diode $site channel_diode_added_$added]
     [$diode findITerm A] connect [$iterm getNet]
+    lassign $site row left
     dict lappend taken $row [list $left [expr {$left + $diode_width}]]
     incr added
   }

@@ -172,3 +172,13 @@ proc band_free_site {band rows taken x width reach} {
   }
   return {}
 }
+
+# A fixed diode on a site that band_free_site found
+proc band_place_diode {site name} {
+  lassign $site row left
+  set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+  $diode setOrient [$row getOrient]
+  $diode setLocation $left [[$row getBBox] yMin]
+  $diode setPlacementStatus FIRM
+  return $diode
+}

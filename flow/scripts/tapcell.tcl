@@ -28,11 +28,8 @@ foreach band [channel_bands] {
       utl::warn FLW 925 "no site in the band for the diode of [$pin_macro getName]/[[$iterm getMTerm] getName]"
       continue
     }
+    band_place_diode $site channel_diode_$count
     lassign $site row left
-    set diode [odb::dbInst_create $block $diode_master channel_diode_$count]
-    $diode setOrient [$row getOrient]
-    $diode setLocation $left [[$row getBBox] yMin]
-    $diode setPlacementStatus FIRM
     dict lappend taken $row [list $left [expr {$left + $diode_width}]]
     incr count
     incr reserved
