@@ -45,6 +45,14 @@ $(eval $(call stage_hash,eco,$(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,final,$(FINAL_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,gds,$(GDS_SCRIPTS)))
 
+# A failing case passes only when its check fails on the planted fault: the
+# command ends with an error and its output names the expected finding. A
+# crash or a missing input fails the case.
+define fails_with
+mkdir -p $(dir $(2)); ( $(3) ) > $(2) 2>&1; status=$$?; cat $(2); \
+test $$status -ne 0 && grep -q "$(1)" $(2)
+endef
+
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
@@ -134,7 +142,8 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # The check must fail on a chip with known floorplan faults
 check-floorplan-case: $(RESULTS)/3_place.odb
-	! FLOORPLAN_CASE=tests/cases/floorplan_broken.tcl openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl
+	$(call fails_with,floorplan checks failed,build/cases/floorplan.log, \
+	  FLOORPLAN_CASE=tests/cases/floorplan_broken.tcl openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl)
 
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	@true
@@ -145,8 +154,9 @@ check-scan: $(RESULTS)/6_final.v
 
 # The scan check must fail on chains broken on purpose (status 2 means that it did not run)
 check-scan-case: $(RESULTS)/6_final.v
-	python3 scripts/scan_shift_sim.py $< --chains $(RESULTS)/scan_chains.txt \
-	  --case tests/cases/scan_broken/mutations.txt --work build/scan/case; test $$? -eq 1
+	$(call fails_with,FAIL on every broken chain,build/cases/scan.log, \
+	  python3 scripts/scan_shift_sim.py $< --chains $(RESULTS)/scan_chains.txt \
+	  --case tests/cases/scan_broken/mutations.txt --work build/scan/case)
 
 # Scan capture with the tester's timing on the final netlist, SDF at both
 # corners, against a zero-delay run of the same patterns
@@ -156,8 +166,9 @@ check-capture: $(RESULTS)/6_final.v
 
 # The capture check must fail on inputs that move with the capture edge
 check-capture-case: $(RESULTS)/6_final.v
-	python3 scripts/capture_sim.py $< --chains $(RESULTS)/scan_chains.txt \
-	  --case tests/cases/capture_broken.txt --work build/capture/case; test $$? -eq 1
+	$(call fails_with,FAIL on every case,build/cases/capture.log, \
+	  python3 scripts/capture_sim.py $< --chains $(RESULTS)/scan_chains.txt \
+	  --case tests/cases/capture_broken.txt --work build/capture/case)
 
 # Chain order as built, handed over with the test description
 scan-chains: $(RESULTS)/6_final.odb
@@ -173,7 +184,8 @@ four-state-netlist: $(RESULTS)/6_final.v
 
 # The check must fail on an RTL with a reset taken out
 four-state-case:
-	python3 scripts/four_state_sim.py --case tests/cases/four_state_broken.patch; test $$? -eq 1
+	$(call fails_with,unknown pad pins after reset,build/cases/four_state.log, \
+	  python3 scripts/four_state_sim.py --case tests/cases/four_state_broken.patch)
 
 # Peak power of both cases and static IR drop at each, on the final layout.
 # Both must stay within 1.6%, which is the requirement on the larger one.
@@ -189,8 +201,9 @@ power: $(RESULTS)/6_final.odb
 
 # The IR check must fail at three times the measured activity
 power-case: $(RESULTS)/6_final.odb
-	! POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/case POWER_CORNER=fast POWER_ACTIVITY_SCALE=3 \
-	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl
+	$(call fails_with,FLW-0962,build/cases/power.log, \
+	  POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/case POWER_CORNER=fast POWER_ACTIVITY_SCALE=3 \
+	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl)
 
 sources: $(RESULTS)/6_final.odb
 	openroad -no_init -no_splash -exit scripts/power_sources.tcl
@@ -205,14 +218,16 @@ check-layers: $(RESULTS)/6_final.odb
 	python3 scripts/check_signal_layers.py $(RESULTS)/6_final.def
 
 check-layers-case:
-	python3 scripts/check_signal_layers.py tests/cases/signal_layers_broken.def; test $$? -eq 1
+	$(call fails_with,1 of 2 nets have wires above Metal5,build/cases/layers.log, \
+	  python3 scripts/check_signal_layers.py tests/cases/signal_layers_broken.def)
 
 # TopMetal2 lines beside wide ones, on the final layout
 check-tm2: $(RESULTS)/kollam_tdoa.gds
 	python3 scripts/check_tm2_spacing.py $<
 
 check-tm2-case:
-	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_broken.txt
+	$(call fails_with,1 spacing violations,build/cases/tm2.log, \
+	  python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_broken.txt)
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/kollam_tdoa.toml --early $(RESULTS)/3_place.odb
@@ -286,8 +301,9 @@ check-pinout: $(RESULTS)/6_final.odb
 
 # The check must fail on a DEF with one pad moved (status 2 means that it did not run)
 check-pinout-case: $(RESULTS)/6_final.odb
-	awk -f tests/cases/pinout_pad_moved.awk $(RESULTS)/6_final.def | \
-	  python3 scripts/check_pinout.py - doc/pinout.rst --lef $(PAD_LEFS); test $$? -eq 1
+	$(call fails_with,1 differences from,build/cases/pinout.log, \
+	  awk -f tests/cases/pinout_pad_moved.awk $(RESULTS)/6_final.def | \
+	  python3 scripts/check_pinout.py - doc/pinout.rst --lef $(PAD_LEFS))
 
 # Full sign-off on the final layout, then our own checks. Every check runs
 # whatever the others give, and the target fails if any of them fails.

@@ -41,7 +41,7 @@ The pads are spread over the four sides as the interface, Pins, lists. Every
 core supply pad must be bonded, because the static drop in the Kollam-TDOA
 peak power and IR drop report assumes all twelve.
 
-.. list-table:: Core supply current at the fast corner in all-macro BIST, run r6
+.. list-table:: Core supply current at the fast corner in all-macro BIST, run r7
    :header-rows: 1
    :widths: 40 30 30
 
@@ -49,18 +49,21 @@ peak power and IR drop report assumes all twelve.
      - ``VDD`` (mA)
      - ``VSS`` (mA)
    * - all six
-     - 110.2
-     - 110.2
+     - 109.7
+     - 109.7
    * - busiest pad (west side)
-     - 31.6
-     - 36.5
+     - 32.8
+     - 36.7
    * - upper east pad
-     - 31.1
-     - 31.2
+     - 31.8
+     - 30.5
 
 All-macro BIST is the larger of the two peak cases, and the report gives the
 current of every pad in both. These figures are estimates, because the SRAM
-power model is abstract. The current of the pad ring was not analysed.
+power model is abstract. They come from our own analysis of r7, which could
+not be repeated on r9, where sign-off's power check reads 143.24 mW against
+r7's 145.2 mW in the same window. The current of the pad ring was not
+analysed.
 
 
 Clocks
@@ -192,14 +195,16 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r7 it takes 5.96 ns at the slow corner with a
-1.5 ns TCK edge (sign-off's -1.160 ns against the 4.8 ns budget), and
-6.16 ns with sign-off's 0.2 ns clock uncertainty. The TCK
-period must therefore be at least ten times that::
+which fits 20 MHz, but in run r9 it takes 5.95 ns at the slow corner with a
+1.5 ns TCK edge (sign-off's -1.147 ns against the 4.8 ns budget), and
+6.15 ns with sign-off's 0.2 ns clock uncertainty. Of that, the ``jtag_tck``
+input pad takes 1.77 ns and the ``jtag_tdo`` pad 3.43 ns. The TCK period
+must therefore be at least ten times that::
 
-   T_tck >= 10 * (6.16 ns + 0.18 ns/pF * (C - 3 pF))
+   T_tck >= 10 * (6.15 ns + 0.18 ns/pF * (C - 3 pF))
 
-At 3 pF TCK may run at most at 16.2 MHz, and at 10 pF at most at 13.5 MHz.
+At 3 pF the period must be at least 61.5 ns, so TCK may run at most at
+16.2 MHz. At 10 pF it must be at least 74.1 ns, or 13.4 MHz.
 
 The radio outputs change only after a rising edge of ``fe_clk`` and are
 closed into 10 pF. A heavier radio load comes out of the radio's 13.0 ns in
@@ -329,7 +334,7 @@ arrive at least about::
 
 apart, where 3.6 is the number of samples per ``clk`` cycle at 140 MHz and
 the release takes 2,035 cycles as built (the specification, Size and
-LAG_COUNT), as the workload run on the final netlist of r6 also measured.
+LAG_COUNT), as the testbench's workload run in r9's sign-off also measured.
 With 64 preamble symbols that is 38,100 + 10,206 = 48,306 samples, about
 97 us. A blink whose start comes while another anchor's blink
 holds the buffer starts late and counts as a miss. Cold blinks need their
@@ -435,8 +440,9 @@ Hand-off views
 
 The chip is handed over as a whole die with its pad ring, seal ring and fill.
 The views come from the final routed database. They were last written from
-run r2 (run record "Hand-off views from r2") and must be written again from
-the build that is handed over.
+run r9 and read back with the tool that consumes each of them (run record
+"Hand-off views", Views from r9). They must be written again from the build
+that is handed over.
 
 .. list-table::
    :header-rows: 1
@@ -470,41 +476,43 @@ the build that is handed over.
 Open items
 ==========
 
-The latest full build, run r7 (commit 6c06220), is not signed off. Its
-sign-off run found setup met on every path but ``jtag_tdo``, hold met in
-every mode at both corners, every clock pin within its slew limit, LVS clean
-and every supply pin connected. These misses matter outside the chip:
+The latest full build, run r9 (commit c11223d, RTL of 39c6efc), is not
+signed off. Its sign-off run found setup met on every path but ``jtag_tdo``,
+hold met in every mode at both corners (worst 0.016 ns at the fast corner),
+every pin within its slew limit, no antenna violation, DRC and LVS clean and
+every supply pin connected. Three items are left:
 
-.. list-table:: Open items, run r7 (slow corner)
+.. list-table:: Open items, run r9 (slow corner)
    :header-rows: 1
    :widths: 26 30 44
 
    * - item
      - figure
      - what it means outside the chip
-   * - ``jtag_tdo``
-     - -1.160 ns
+   * - ``jtag_tdo``, pending
+     - -1.147 ns in func and bist
      - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
-   * - slew and capacitance
-     - 26 pins over the slew limit (worst 2.27 ns against 0.595 ns at a
-       ``cir_ram0`` address input) and 6 over the capacitance limit (worst
-       416 fF against 300 fF on a ``cir_ram1`` output register), all beside
-       the CIR macros
-     - None at the pins. They are to be fixed inside the chip.
-   * - antennas
-     - 2 nets beside ``cir_ram0`` (ratio 209 and 269 against 200)
-     - None at the pins. They are to be fixed inside the chip.
-   * - DRC
-     - not yet reported by r7's sign-off run (r3 was clean)
-     - The GDS of r7 cannot go to the foundry until DRC is reported clean.
+   * - capacitance
+     - ``A_DOUT[2]`` of ``ctx_ram``, 65.38 fF against 64 fF, in every mode
+     - None at the pins. It is the one electrical miss of r9, to be fixed
+       inside the chip.
    * - signal layers
      - 40 ports on TopMetal2
      - None. Sign-off's layer check counts the signal ports on their bond
-       pads. Our own check finds no signal wire above Metal5 on r7.
+       pads and is listed as a fault of the tool. Our own check
+       (``make check-layers``) finds no signal wire above Metal5 on r9, in
+       0 of 53,470 nets.
 
-Three more things are open. The hand-off views were last
-written from r2, so the LEF, Liberty and SPEF for the package and the board
-must come from the build that is handed over. The current and drop of the
-pad ring's ``IOVDD`` and ``IOVSS`` are unknown. No supply order at power-up
-is known to be needed, but the pads were not checked for one (see
+The capacitance miss comes from the placement of the SRAM output registers.
+They are placed beside their pins before global placement, but on r9 the
+search walked one row for up to 1,900 um before it tried the next, and
+``ctx_ram``'s registers stood up to 523 um along the row from their pins.
+The repair then put a buffer on ``A_DOUT[2]`` halfway to its register, 217 um
+away. Commit 2eb2a10 searches eight rows at each step outward, and it has
+not yet been built through sign-off.
+
+Three more things are open. The current and drop of the pad ring's ``IOVDD``
+and ``IOVSS`` are unknown, and our own power and IR run was last made on r7
+(the Kollam-TDOA peak power and IR drop report, Not covered). No supply order
+at power-up is known to be needed, but the pads were not checked for one (see
 `Power-up and reset`_).

@@ -17,10 +17,12 @@ chip is handed over as one level, so the whole 2% belongs to it. The drop in
 the bond wires and the package is not included, because the analysis feeds
 each rail at its bond pads.
 
-The figures below come from run r6 (commit b356816, RTL of 4b9e07e), the
-latest full build, and each table names its run. They are read from the
-output of ``make power`` and ``scripts/ir_drop_map.py``, so a later build
-replaces them table by table.
+Our own power and IR run (``make power``) was last made on run r7 (commit
+6c06220, RTL of 39c6efc), with the layer resistances corrected as described
+under `Layer resistances`_. The latest full build is run r9 (commit c11223d,
+same RTL). Our run could not be made on r9 (see `Not covered`_), so for r9
+this report gives sign-off's own power and IR figures beside ours. Every
+table names its run.
 
 
 Peak cases
@@ -32,39 +34,89 @@ netlist. Each run prints the window of its peak, and
 ``scripts/power_report.tcl`` then sets the activity on every net and computes
 the power with OpenSTA at the fast corner (1.32 V, -40 C), where sign-off
 judges the drop (the specification, Power grid), with the parasitics that
-sign-off extracted from the layout. 99.55% of the pins are annotated from the
-simulation.
+sign-off extracted from the layout. On r7, 99.55% of the pins are annotated
+from the simulation. Sign-off's power check on r9 annotates 100% of its
+178,489 pins from its own run of the BIST case.
 
-.. list-table:: Power at the fast corner, run r6
+.. list-table:: Power at the fast corner
    :header-rows: 1
 
    * - case
-     - testbench run
+     - run
      - window (ns)
      - total (mW)
      - cells (mW)
      - macros (mW)
      - pads (mW)
-   * - back-to-back tracked blinks
-     - ``+test=workload``
+   * - back-to-back tracked blinks (``+test=workload``)
+     - r7, ``make power``
      - 1,353,463 to 2,144,317
-     - 118.4
-     - 96.5
+     - 118.0
+     - 96.0
      - 21.7
-     - 0.24
-   * - all-macro BIST
-     - ``+test=bist``
+     - 0.23
+   * - all-macro BIST (``+test=bist``)
+     - r7, ``make power``
      - 7,578 to 25,178
-     - 145.5
-     - 89.7
+     - 145.2
+     - 89.4
      - 55.5
-     - 0.30
+     - 0.31
+   * - all-macro BIST (``+test=bist``)
+     - r9, sign-off's power check
+     - 7,578 to 25,178
+     - 143.2
+     - 87.3
+     - 55.5
+     - 0.45
 
 BIST is the larger case by 23%, because March C- accesses all nine macros in
 every cycle, while the logic draws a little less than in the tracked blinks.
 The drop is therefore judged on BIST, and so are sign-off's own power and IR
-checks, which read 144 mW for the same window and pass. At 1.25 times the
-peak, the core draws 181.8 mW.
+checks. At 1.25 times the peak, the core draws 181.4 mW by our figure for r7
+and 179.1 mW by sign-off's 143.24 mW for r9.
+
+
+Layer resistances
+=================
+
+Our drop figures before commit 08f3fa1, those of r6 and the first ones of r7
+included, were made with the flow's layer resistances. The flow writes the
+platform's fit for signal wires into the database's layers, which puts
+Metal1 at 1.367 ohm per square against the kit's 0.135 and every via at a
+tenth of the kit's resistance, and our IR script read them from there.
+``scripts/power_ir.tcl`` now copies the resistance of every routing and cut
+layer from the kit's technology LEF. It also takes the pads' dynamic current
+out of the rails, which the old script meant to do but did not. The power
+figures stay as they were, since only the grid analysis changed.
+
+.. list-table:: Worst drop on r7 at the fast corner, before and after the correction
+   :header-rows: 1
+
+   * - case
+     - rail
+     - flow's resistances (mV)
+     - kit's resistances (mV)
+   * - all-macro BIST
+     - ``VDD``
+     - 14.74
+     - 8.74
+   * - all-macro BIST
+     - ``VSS``
+     - 20.77
+     - 8.43
+   * - tracked blinks
+     - ``VDD``
+     - 13.68
+     - 7.48
+   * - tracked blinks
+     - ``VSS``
+     - 18.46
+     - 6.33
+
+With the kit's resistances our BIST map of r7 lies within 0.09 mV of
+sign-off's at every cell, where it differed by up to 12.4 mV before (run
+record "Static drop on r7, our analysis against sign-off's").
 
 
 Feed points
@@ -78,10 +130,10 @@ sign-off's IR check.
 
 The current of each pad is the sum over the grid segments that leave its
 bond pad, which ``scripts/ir_drop_map.py`` reads from the current file of the
-IR analysis. The core draws 110.2 mA
-in the BIST window and 89.7 mA in the tracked blinks.
+IR analysis. On r7 the core draws 109.7 mA in the BIST window and 89.2 mA in
+the tracked blinks.
 
-.. list-table:: Core supply pads and their current at the fast corner, run r6
+.. list-table:: Core supply pads and their current at the fast corner, run r7
    :header-rows: 1
 
    * - pad
@@ -92,68 +144,68 @@ in the BIST window and 89.7 mA in the tracked blinks.
    * - ``u_pad_w_vdd0``
      - ``VDD``
      - (105, 1118)
-     - 31.6
-     - 26.1
+     - 32.8
+     - 27.0
    * - ``u_pad_s_vdd0``
      - ``VDD``
      - (905, 105)
-     - 5.2
-     - 4.9
+     - 5.9
+     - 5.4
    * - ``u_pad_n_vdd0``
      - ``VDD``
      - (380, 2343)
-     - 21.9
-     - 14.6
+     - 19.1
+     - 12.8
    * - ``u_pad_n_vdd1``
      - ``VDD``
      - (862, 2343)
-     - 4.8
-     - 3.5
+     - 5.1
+     - 3.7
    * - ``u_pad_e_vdd0``
      - ``VDD``
      - (2343, 380)
-     - 15.6
-     - 14.5
+     - 15.1
+     - 13.8
    * - ``u_pad_e_vdd1``
      - ``VDD``
      - (2343, 1103)
-     - 31.1
-     - 26.3
+     - 31.8
+     - 26.5
    * - ``u_pad_w_vss0``
      - ``VSS``
      - (105, 1011)
-     - 36.5
-     - 30.3
+     - 36.7
+     - 30.4
    * - ``u_pad_s_vss0``
      - ``VSS``
      - (1011, 105)
-     - 3.5
-     - 3.4
+     - 4.2
+     - 3.9
    * - ``u_pad_n_vss0``
      - ``VSS``
      - (501, 2343)
-     - 13.9
-     - 8.5
+     - 13.3
+     - 8.4
    * - ``u_pad_n_vss1``
      - ``VSS``
      - (1586, 2343)
-     - 7.0
-     - 4.7
+     - 7.3
+     - 5.0
    * - ``u_pad_e_vss0``
      - ``VSS``
      - (2343, 501)
-     - 18.0
-     - 17.3
+     - 17.7
+     - 16.7
    * - ``u_pad_e_vss1``
      - ``VSS``
      - (2343, 1224)
-     - 31.2
-     - 25.5
+     - 30.5
+     - 24.8
 
 The west pad and the upper east pad of each net carry more than half of the
-current, and the south pads and the second north pads 3.5 to 7 mA each. A
-bond wire of ``u_pad_w_vss0`` therefore carries 36.5 mA at the peak, or
-45.6 mA at 1.25 times the peak.
+current, and the south pads and the second north pads 4 to 7 mA each. A
+bond wire of ``u_pad_w_vss0`` therefore carries 36.7 mA at the peak, or
+45.9 mA at 1.25 times the peak.
 
 
 Static drop
@@ -164,77 +216,93 @@ with every cell's power from the activity above and the pads' own current left
 out. It reports the worst drop at any core cell or macro and stops with an
 error when a rail is over 1.6%.
 
-.. list-table:: Worst static drop at the fast corner, run r6
+.. list-table:: Worst static drop at the fast corner
    :header-rows: 1
 
    * - case
+     - run
      - rail
      - drop (mV)
      - share of 1.32 V
      - at 1.25 times the power (limit 2%)
      - worst cell (um)
    * - all-macro BIST
+     - r7, ours
      - ``VDD``
-     - 11.24
-     - 0.852%
-     - 1.07%
-     - ``hold26414`` (1476, 839)
+     - 8.74
+     - 0.662%
+     - 0.83%
+     - ``FILLER_231_2013`` (1333, 1240)
    * - all-macro BIST
+     - r7, ours
      - ``VSS``
-     - 16.04
-     - 1.215%
-     - 1.52%
-     - ``clkbuf_7_87__f_clk_core_regs`` (1000, 1698)
+     - 8.43
+     - 0.639%
+     - 0.80%
+     - ``clkbuf_7_87__f_clk_core_regs`` (943, 1698)
    * - tracked blinks
+     - r7, ours
      - ``VDD``
-     - 11.01
-     - 0.834%
-     - 1.04%
-     - ``hold26414`` (1476, 839)
+     - 7.48
+     - 0.566%
+     - 0.71%
+     - ``FILLER_231_1977`` (1314, 1240)
    * - tracked blinks
+     - r7, ours
      - ``VSS``
-     - 14.18
-     - 1.074%
-     - 1.34%
-     - ``clkbuf_7_87__f_clk_core_regs`` (1000, 1698)
+     - 6.33
+     - 0.480%
+     - 0.60%
+     - ``clkbuf_7_87__f_clk_core_regs`` (943, 1698)
+   * - all-macro BIST
+     - r9, sign-off
+     - ``VDD``
+     - 8.35
+     - 0.632%
+     - 0.79%
+     - ``clkbuf_leaf_333_clk_core_regs`` (1329, 1738)
+   * - all-macro BIST
+     - r9, sign-off
+     - ``VSS``
+     - 6.97
+     - 0.528%
+     - 0.66%
+     - ``clkbuf_leaf_354_clk_core_regs`` (1329, 1947)
 
-.. code-block:: text
+Our BIST run on r7 reports::
 
-   power_ir: VDD drop 11.24 mV, 0.852% of 1.32 V (within 1.6%), worst at hold26414 (1476, 839)
-   power_ir: VSS drop 16.04 mV, 1.215% of 1.32 V (within 1.6%), worst at clkbuf_7_87__f_clk_core_regs (1000, 1698)
+   power_ir: VDD drop 8.74 mV, 0.662% of 1.32 V (within 1.6%), worst at FILLER_231_2013 (1333, 1240)
+   power_ir: VSS drop 8.43 mV, 0.639% of 1.32 V (within 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
 
-The worst rail is ``VSS`` in BIST, at 1.52% for 1.25 times the peak, which
-leaves 0.48% of the 2%. Its worst point is a buffer of the core clock tree in
-the tracker's rows east of ``ctx_ram``, 48 um below ``cir_ram0``, and the
-200 um tile beside it comes next (14.5 mV at 1000 by 1600 um). The worst
-``VDD`` point lies in the channel between the two rows of accumulator macros,
-48 um above ``acc_ram1``, where the read-modify-write adders and the lag array
-sit.
+The worst rail is ``VDD`` in BIST, at 0.83% for 1.25 times the peak, which
+leaves 1.17% of the 2%. Its worst point is on a Metal1 rail in the 308 um gap
+between ``acc_ram2`` and ``acc_ram3``, 43 um west of ``acc_ram3``. The worst
+``VSS`` point is a clock buffer of the core clock tree (a ``buf_16``) in the
+tracker's rows east of ``ctx_ram``, 48 um below ``cir_ram0``.
 
-Sign-off's IR check on the same layout and window gives 8.56 mV (0.65%) on
-``VDD`` and 8.01 mV (0.61%) on ``VSS``. Our ``VDD`` figure is 2.7 mV higher
-and our ``VSS`` figure twice sign-off's, for nearly the same total power
-(145.5 against 144 mW). We have not traced where the two analyses differ, so
-this report quotes the larger figures.
+Sign-off's IR check read 8.67 mV (``VDD``) and 8.35 mV (``VSS``) on r7, within
+0.1 mV of ours. On r9 it reads 8.35 and 6.97 mV for 143.24 mW, and both worst
+points are clock leaf buffers 46 um west of the report queue's macros. The
+r9 figures are sign-off's alone, since we have not analysed r9 ourselves.
 
-.. figure:: ../runs/ir_drop_bist_r6.png
+.. figure:: ../runs/ir_drop_bist_r7.png
    :width: 90%
 
-   Static drop on both rails in the BIST window at the fast corner, run r6.
-   Each tile of 12 um shows the worst drop of the cells in it. The frame
-   joins the bond pads, and the blank areas are the macros, which have no
-   Metal1 rails.
+   Static drop on both rails in the BIST window at the fast corner, run r7,
+   with the kit's layer resistances. Each tile of 12 um shows the worst drop
+   of the cells in it. The frame joins the bond pads, each labelled with its
+   current, and the blank areas are the macros, which have no Metal1 rails.
 
-The picture is made from the voltage and current files that
-``scripts/power_ir.tcl`` writes for the BIST case::
+The picture is made by ``scripts/ir_drop_map.py`` from the voltage and
+current files that ``scripts/power_ir.tcl`` writes for the BIST case::
 
-   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r6.png
+   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r7.png
 
 The check must fail on a bad input. ``make power-case`` runs it at three
-times the BIST activity, and on r6 it stops::
+times the BIST activity, and on r7 it stops::
 
-   power_ir: VDD drop 33.72 mV, 2.555% of 1.32 V (over 1.6%), worst at hold26414 (1476, 839)
-   power_ir: VSS drop 48.11 mV, 3.644% of 1.32 V (over 1.6%), worst at clkbuf_7_87__f_clk_core_regs (1000, 1698)
+   power_ir: VDD drop 26.23 mV, 1.987% of 1.32 V (over 1.6%), worst at FILLER_231_2013 (1333, 1240)
+   power_ir: VSS drop 25.30 mV, 1.916% of 1.32 V (over 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
    [ERROR FLW-0962] static IR drop over 1.6% on a core supply
 
 
@@ -246,16 +314,25 @@ The macro power comes from the kit's SRAM Liberty. It has three corners
 the fast figures are characterized at -55 C rather than the cells' -40 C.
 Each corner gives only one energy per clock edge for each combination of the
 port enables and a single leakage figure, with no dependence on data, slew or
-load. The macro figures above (55.5 mW in BIST, 21.7 mW in the tracked
-blinks) are therefore estimates, and so are the totals, pad currents and drops
-that contain them. This weighs most on the BIST figures, where the macros
-draw 38% of the power.
+load. The macro figures above (55.5 mW in BIST on r7 and r9, 21.7 mW in the
+tracked blinks on r7) are therefore estimates, and so are the totals, pad
+currents and drops that contain them, sign-off's included. This weighs most
+on the BIST figures, where the macros draw 38% of the power.
 
 
 Not covered
 ===========
 
-- The slow and typical corners were not run on r6.
+- Our own power and IR run was not made on r9. ``make power`` stops in its
+  first step, where Verilator 5.046 builds the testbench around the final
+  netlist with a SAIF trace and fails with an internal error in
+  ``V3Localize``. It has done so since the testbench of commit 3c9c5ed, in
+  which one SPI and one JTAG process send every frame and scan and each test
+  runs as a process of its own. Leaving the testbench's own signals out of
+  the trace avoids the error, but the netlist's nets then drop out of the
+  SAIF as well. For r9 only sign-off's BIST figures exist, and the tracked
+  blinks were not measured on it.
+- The slow and typical corners were not run with the corrected resistances.
 - The activity comes from a simulation without cell delays, so glitch power
   is left out.
 - The tracked-blink figure is the average over the whole window, gaps

@@ -91,11 +91,12 @@ pins. Times count from the rising edge of the clock named.
 All pins are timed with a 0.3 to 1.5 ns edge at the pin and 3 pF on each
 output, except ``fe_gain`` and ``fe_rx_en``, which are timed into 10 pF.
 
-In run r7 ``jtag_tdo`` is valid 1.16 ns too late for the JTAG window at the
-slow corner (5.96 ns from the falling ``jtag_tck`` edge at the pin, with a
-1.5 ns clock edge). Until that is closed, the tester must run TCK at 15 MHz
-or less, where the last 40% of the period starts 6.67 ns after the falling
-edge.
+In run r9 ``jtag_tdo`` is valid 1.147 ns too late for the JTAG window at
+the slow corner. It changes 5.95 ns after the falling ``jtag_tck`` edge at
+the pin, with a 1.5 ns clock edge, where the window leaves 4.8 ns after the
+0.2 ns clock uncertainty. Until that is closed, the tester must run TCK at
+15 MHz or less, where the last 40% of the period starts 6.67 ns after the
+falling edge.
 
 The three clocks are asynchronous in capture, as in functional mode, and the
 constraints time no path from one clock to another with a hold check. A
@@ -110,10 +111,10 @@ Each chain runs from its scan-in pin through the flip-flops in placement
 order to a multiplexer on ``test_mode`` ahead of its scan-out pin. The
 chains are balanced within one flip-flop, so a load or unload takes as many
 shift cycles as the longest chain, and the shorter chains take their first
-bits as padding. In run r6 every chain holds 1,221 flip-flops, so a load
+bits as padding. In run r9 every chain holds 1,221 flip-flops, so a load
 takes 1,221 shift cycles, 48.8 us at 25 MHz.
 
-.. list-table:: Scan chains, run r6
+.. list-table:: Scan chains, run r9
    :header-rows: 1
    :widths: 7 13 13 9 9 49
 
@@ -195,7 +196,7 @@ not counted in the chain's length and adds no shift cycle. In capture, its
 value is that of the last flip-flop after the capture's falling edge.
 
 The order of every cell is in ``scan_chains.txt``, written from the final
-database of run r6 and handed over with this description. The chain writer
+database of run r9 and handed over with this description. The chain writer
 (``scripts/write_chains.tcl``) traces each chain back from its scan-out pin,
 so the file shows the chains as built. A line gives the chain, the flip-flop's
 position counted from the scan-in pin, the instance, its clock and edge, the
@@ -203,9 +204,9 @@ cell and its place in microns. A lockup latch has no position and names the
 clock that opens it and its open phase. For example::
 
    # chain position instance clock edge kind cell x_um y_um
-   0 572 u_core.u_fe_capture.word[2]$_DFF_P_ fe_clk rise flop sg13g2_sdfrbpq_1 478.32 406.35
-   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 446.40 417.69
-   0 573 u_core.u_first_path.store[1][228]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 401.04 410.13
+   0 572 u_core.u_gain_control.fe_gain[0]$_DFFE_PN0P_ fe_clk rise flop sg13g2_sdfrbpq_2 380.16 1907.01
+   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 383.52 1113.21
+   0 573 u_core.u_first_path.store[1][121]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 392.40 387.45
 
 The nine macros are not on the chains. BIST covers them.
 
@@ -332,8 +333,8 @@ steps (the specification, Memory BIST) add about 20 cycles, so a run
 takes about 2,580 ``clk`` cycles (18.4 us) once the start has reached the
 core. Busy reads 1 from the Update-DR on, and done reaches the status two or
 three ``jtag_tck`` cycles after the run ends, through the synchronizer. In
-the testbench's BIST run on the final netlist of r6, the status scans (one
-every 400 ns) saw busy from 7,578 ns to 25,178 ns, for 17.6 us.
+the testbench's BIST run in r9's sign-off, the status scans (one every
+400 ns) saw busy from 7,578 ns to 25,178 ns, for 17.6 us.
 
 
 Verification
@@ -358,15 +359,15 @@ The check is also run on the final netlist with chains broken on purpose (an
 open scan input, a flip-flop without scan enable, a chain two flip-flops
 short, a falling-edge flip-flop inside a rising segment, a lockup latch of
 the wrong phase and a missing one) and must fail on each of them. On the
-final netlist of r6 (``make check-scan`` with the scripts of commit a31f532)
+final netlist of r9 (``make check-scan`` with the scripts of commit 54b5f9f)
 it passes through all eight chains and fails on each of the six broken
 cases. Lines from the passing run and from the case with the missing latch::
 
    0     fe_data[0]  fe_gain[0]    1221        1  20 fe_clk fall, 553 fe_clk rise, 648 clk rise
    7     fe_data[7]  jtag_tdo      1221        2  1 tck fall, 1101 clk rise, 119 tck rise
-   scan_shift_sim: PASS in 284 s
-   FAIL  chain 7: 0 lockup latches from clk to tck ahead of u_core.u_jtag_tap.dr_shift[35]$_DFFE_PN0P_
-   scan_shift_sim: FAIL on every broken chain, as it must, in 275 s
+   scan_shift_sim: PASS in 292 s
+   FAIL  chain 7: 0 lockup latches from clk to tck ahead of u_core.u_jtag_tap.dr_shift[36]$_DFFE_PN0P_
+   scan_shift_sim: FAIL on every broken chain, as it must, in 271 s
 
 Scan capture simulation
 -----------------------
@@ -434,10 +435,10 @@ violation shows only where it changes a captured value. ``rst_n`` and
 The check must also fail when the inputs change at the ``clk`` capture edge
 itself, at the fast corner (``tests/cases/capture_broken.txt``,
 ``make check-capture-case``). Each run plays 2,475 tester cycles with 18
-captures and compares 9,176 strobed bits, of which 8,968 are captured
-flip-flops.
+captures and, on r9, compares 9,102 strobed bits, of which 8,929 are
+captured flip-flops.
 
-.. list-table:: Scan capture simulation on the final netlist, run r6
+.. list-table:: Scan capture simulation on the final netlist, run r9
    :header-rows: 1
    :widths: 26 16 14 16 14 14
 
@@ -450,30 +451,31 @@ flip-flops.
    * - slow
      - 8.0 ns
      - 32 ns
-     - 8,968
-     - 800
+     - 8,929
+     - 839
      - 0
    * - fast
      - 4.0 ns
      - 40 ns
-     - 8,968
-     - 800
+     - 8,929
+     - 839
      - 0
    * - fast, failing case
      - 0 ns after ``clk``
      - 40 ns
-     - 8,968
-     - 800
-     - 12
+     - 8,929
+     - 839
+     - 17
 
-The twelve mismatches of the failing case are all in the SPI slave: both
-stages of the ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` synchronizers and six
-registers behind them (``sck_last``, ``cs_active_last``, ``frame_active``,
-``miso_enable``, ``bit_count[0]`` and ``rx_shift[0]``), which take the new
-input at the edge. The 800 unknown flip-flops depend on an SRAM output. On
-r6 the check took 804 s on two threads (256 s for the zero-delay reference,
-514 s for the slow run and 407 s for the fast one), and the failing case
-513 s.
+The 17 mismatches of the failing case are all in the SPI slave, which takes
+the new input at the edge. They are both stages of the ``spi_sck`` and
+``spi_mosi`` synchronizers, the second stage of the ``spi_cs_n`` one, and
+twelve registers behind them (``sck_last``, ``cs_active_last``,
+``frame_active``, ``miso_enable``, ``bit_count[0]`` and ``rx_shift[6:0]``).
+The 839 unknown flip-flops depend on an SRAM output. On r9
+(``make check-capture`` with the scripts of commit 54b5f9f) the check took
+605 s, with 157 s for the zero-delay reference and the slow and fast runs
+(380 s and 352 s) side by side, and the failing case 397 s.
 
 BIST through the TAP
 --------------------
@@ -572,7 +574,7 @@ V = 1:
 The nine runs take 259 us of simulated time, about 0.3 s on the RTL and about
 10 s on the final netlist.
 
-.. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r6
+.. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r9
    :header-rows: 1
    :widths: 40 30 30
 
@@ -588,4 +590,5 @@ The nine runs take 259 us of simulated time, about 0.3 s on the RTL and about
 
 In every ``+sram_fault=each`` run the nine faults of the table above were
 placed in turn, and each BIST run found its own macro alone failing, at the
-fault's word. Sign-off's gate-level check passed on r6 (24 of 24 items).
+fault's word. Sign-off's gate-level check passed on r9 (24 of 24 items,
+the twelve testbench runs on each of the two netlists).

@@ -45,14 +45,14 @@ figures: r7 (commit 6c06220, runs/r7.rst), r4 synthesis or r2 (commit
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | c11223d, r9 |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | c11223d, r9 |
 | samples dropped in the workload | 0 | 0 | c11223d, r9 |
-| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches; shift simulation through every chain of r7's final netlist; capture simulation with the tester's timing, 0 mismatches at both corners | 6c06220, r7 (make check-scan, make check-capture) |
+| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches; shift simulation through every chain of r9's final netlist; capture simulation with the tester's timing, 0 mismatches at both corners | c11223d, r9 (make check-scan, make check-capture) |
 | memory BIST from the TAP | every macro passes on the routed netlist | gatesim 24 of 24 on the synthesized and final netlists, with a fault in each macro in turn (`+test=tap +sram_fault=each`) | c11223d, r9 |
 | coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.5% lines, 96.8% branches; 27 of 30 and 16 of 20 mutants | c11223d, r9 |
 | equivalence, LVS, grid, macros | clean | pass | c11223d, r9 |
 | crossings | every crossing has its scheme | 16 of 16 | c11223d, r9 |
 | DRC | clean, no waiver | clean: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads, where a bond pad meets its I/O cell, are not counted by sign-off); the run took 96 minutes | c11223d, r9 |
-| signal layers | Metal1 to Metal5 | core signals on Metal2 to Metal5 (our own check: 0 of 53,580 nets above Metal5 on r7); the 40 signal ports sit on their bond pads on TopMetal2, which sign-off counts (listed with a tool reason) | 6c06220, r7 |
-| pinout | 64 pads as doc/pinout.rst | 0 differences from the DEF | 6c06220, r7 (make check-pinout) |
+| signal layers | Metal1 to Metal5 | core signals on Metal2 to Metal5 (our own check: 0 of 53,470 nets above Metal5 on r9); the 40 signal ports sit on their bond pads on TopMetal2, which sign-off counts (listed with a tool reason) | c11223d, r9 |
+| pinout | 64 pads as doc/pinout.rst | 0 differences from the DEF | c11223d, r9 (make check-pinout) |
 
 ## Tools
 
@@ -132,9 +132,9 @@ Open, beyond the pending list:
   8.43 mV with the kit's layer resistances, runs/ir_compare.rst), and our
   BIST power reads 0.8% above sign-off's, mostly in the core clock tree's
   buffers, for a reason not yet traced.
-- The hand-off documents (power, test description, integration notes) still
-  give r6 and r7 figures where r9 has its own; the views, chain file,
-  pinout and picture are r9's (runs/views.rst).
+- The hand-off documents give r9's figures, except our own power and IR
+  figures, which are r7's (doc/power.rst); the views, chain file, pinout and
+  picture are r9's (runs/views.rst).
 - Release 1.0 needs a clean `make signoff` of one commit with 2eb2a10 in
   it, and `signoff run --release` once.
 - CI: the testbench compiles in 51 s instead of 10 minutes, and a fresh
