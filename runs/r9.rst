@@ -123,7 +123,7 @@ layout:
    * - check-capture
      - pass: 2,475 tester cycles with 18 captures, 0 mismatches with SDF at
        both corners, 605 s
-     - (case running at the time of writing)
+     - fails, 17 mismatches
    * - power
      - could not run (see below)
      - not a valid result (see below)
@@ -138,5 +138,7 @@ through the SPI or JTAG host's tasks, gets its trace activity setter placed
 outside its function. The testbench of commit 3c9c5ed runs each test as a
 forked process, which begins with such a delay. Without a trace the same
 sources build. Its failing case, three times the activity, stopped for want
-of the activity file, so it shows nothing on r9. Sign-off's own power and
-IR checks pass on r9 (143.24 mW, VDD 8.35 mV, VSS 6.97 mV).
+of the activity file, so it shows nothing on r9, although make counted it
+as failing as required. Every failing case now passes only when its output
+names the expected finding (commit 21499b6). Sign-off's own power and IR
+checks pass on r9 (143.24 mW, VDD 8.35 mV, VSS 6.97 mV).
