@@ -125,11 +125,14 @@ layout:
        both corners, 605 s
      - fails, 17 mismatches
    * - power
-     - could not run (see below)
-     - not a valid result (see below)
+     - pass, after the testbench fix (see below): BIST 144.18 mW, VDD
+       8.42 mV, VSS 7.02 mV; tracked blinks 116.94 mW, VDD 6.83 mV, VSS
+       5.73 mV (limit 1.6% of 1.32 V, 21.1 mV)
+     - fails at three times the BIST activity (VDD 25.25 mV, 1.913%)
 
-Our own power run could not be made. The simulation of the final netlist
-with a SAIF trace stops Verilator 5.046 with an internal error::
+In ``make signoff`` our own power run could not be made. The simulation of
+the final netlist with a SAIF trace stops Verilator 5.046 with an internal
+error::
 
    %Error: Internal Error: tb/kollam_tdoa_tb.sv:585:7: ../V3Localize.cpp:210: AstVarRef not under function
 
@@ -142,3 +145,10 @@ of the activity file, so it shows nothing on r9, although make counted it
 as failing as required. Every failing case now passes only when its output
 names the expected finding (commit 21499b6). Sign-off's own power and IR
 checks pass on r9 (143.24 mW, VDD 8.35 mV, VSS 6.97 mV).
+
+The testbench of commit cc228f2 starts each test as an initial block on an
+event, and times the TRST cut of the reset test in TCK cycles instead of a
+leading delay. The traced build then works, and ``make power power-case``
+on r9's final netlist (run by hand with that testbench, same netlist and
+sign-off's parasitics) gave the figures in the table above, with 99.55% of
+the pins annotated from the simulation. The bench passes 17 of 17 with it.

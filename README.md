@@ -40,8 +40,8 @@ figures: r7 (commit 6c06220, runs/r7.rst), r4 synthesis or r2 (commit
 | instances before scan | about 31,000 (bar 62,000) | 36,562 logic cells at RTL freeze; 46,939 as synthesis counts them, with buffers and ties | 9066a71, r2; f122392, r4 synthesis |
 | starting utilization | 52% | 51.97% of the frozen outline; 60.8% after scan and repair | c11223d, r9 (make check-floorplan) |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | c11223d, r9 |
-| peak power | larger of back-to-back tracked blinks and all-macro BIST | sign-off's power check passes on r9 (143.2 mW in its BIST window); our own run on r7: BIST 145.2 mW, tracked blinks 118.0 mW at the fast corner; our own run could not be made on r9 (see Status) | c11223d, r9; 6c06220, r7 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | sign-off's IR check passes on r9 (VDD 8.35 mV, VSS 6.97 mV at the fast corner, 0.63% and 0.53%); our own run on r7 with the kit's layer resistances: VDD 0.83%, VSS 0.80% at 1.25 times the BIST peak (was VSS 1.97% with the flow's resistances) | c11223d, r9; 6c06220, r7 (runs/ir_compare.rst) |
+| peak power | larger of back-to-back tracked blinks and all-macro BIST | our own run on r9: BIST 144.2 mW, tracked blinks 116.9 mW at the fast corner (doc/power.rst); sign-off's power check passes (143.2 mW in its BIST window) | c11223d, r9 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run on r9: VDD 8.42 mV, VSS 7.02 mV in BIST, so 0.80% and 0.66% at 1.25 times; sign-off's IR check passes (VDD 8.35 mV, VSS 6.97 mV at the fast corner) | c11223d, r9 (runs/ir_compare.rst for the resistances) |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | c11223d, r9 |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | c11223d, r9 |
 | samples dropped in the workload | 0 | 0 | c11223d, r9 |
@@ -124,17 +124,14 @@ misses from 6 to one, antenna nets from 2 to none.
 
 Open, beyond the pending list:
 
-- Our own power and IR run could not be made on r9. Its simulation of the
-  final netlist with a SAIF trace stops Verilator 5.046 with an internal
-  error (V3Localize) since the testbench of 3c9c5ed, which runs each test
-  and the SPI and JTAG hosts as processes of their own; without a trace it
-  builds. Our last own figures are r7's (BIST 145.2 mW; VDD 8.74 mV and VSS
-  8.43 mV with the kit's layer resistances, runs/ir_compare.rst), and our
-  BIST power reads 0.8% above sign-off's, mostly in the core clock tree's
+- Our own power and IR run on r9 was first stopped by a Verilator internal
+  error on the traced testbench of 3c9c5ed; the testbench of cc228f2 starts
+  each test from an event and builds with the trace, and the run then gave
+  BIST 144.2 mW (VDD 8.42 mV, VSS 7.02 mV) and tracked blinks 116.9 mW. Our
+  BIST power reads 0.7% above sign-off's, mostly in the core clock tree's
   buffers, for a reason not yet traced.
-- The hand-off documents give r9's figures, except our own power and IR
-  figures, which are r7's (doc/power.rst); the views, chain file, pinout and
-  picture are r9's (runs/views.rst).
+- The hand-off documents, views, chain file, pinout and picture are r9's
+  (runs/views.rst).
 - Release 1.0 needs a clean `make signoff` of one commit with 2eb2a10 in
   it, and `signoff run --release` once.
 - CI: the testbench compiles in 51 s instead of 10 minutes, and a fresh
