@@ -41,7 +41,7 @@ The pads are spread over the four sides as the interface, Pins, lists. Every
 core supply pad must be bonded, because the static drop in the Kollam-TDOA
 peak power and IR drop report assumes all twelve.
 
-.. list-table:: Core supply current at the fast corner in all-macro BIST, run r7
+.. list-table:: Core supply current at the fast corner in all-macro BIST, run r9
    :header-rows: 1
    :widths: 40 30 30
 
@@ -49,21 +49,20 @@ peak power and IR drop report assumes all twelve.
      - ``VDD`` (mA)
      - ``VSS`` (mA)
    * - all six
-     - 109.7
-     - 109.7
+     - 109.0
+     - 109.0
    * - busiest pad (west side)
-     - 32.8
-     - 36.7
+     - 32.7
+     - 36.5
    * - upper east pad
-     - 31.8
-     - 30.5
+     - 31.5
+     - 30.2
 
 All-macro BIST is the larger of the two peak cases, and the report gives the
 current of every pad in both. These figures are estimates, because the SRAM
-power model is abstract. They come from our own analysis of r7, which could
-not be repeated on r9, where sign-off's power check reads 143.24 mW against
-r7's 145.2 mW in the same window. The current of the pad ring was not
-analysed.
+power model is abstract. They come from our own analysis of r9, at
+144.18 mW in the BIST window, where sign-off's power check reads 143.24 mW.
+The current of the pad ring was not analysed.
 
 
 Clocks
@@ -511,8 +510,7 @@ The repair then put a buffer on ``A_DOUT[2]`` halfway to its register, 217 um
 away. Commit 2eb2a10 searches eight rows at each step outward, and it has
 not yet been built through sign-off.
 
-Three more things are open. The current and drop of the pad ring's ``IOVDD``
-and ``IOVSS`` are unknown, and our own power and IR run was last made on r7
-(the Kollam-TDOA peak power and IR drop report, Not covered). No supply order
-at power-up is known to be needed, but the pads were not checked for one (see
-`Power-up and reset`_).
+Two more things are open. The current and drop of the pad ring's ``IOVDD``
+and ``IOVSS`` are unknown (the Kollam-TDOA peak power and IR drop report, Not
+covered). No supply order at power-up is known to be needed, but the pads
+were not checked for one (see `Power-up and reset`_).

@@ -17,12 +17,12 @@ chip is handed over as one level, so the whole 2% belongs to it. The drop in
 the bond wires and the package is not included, because the analysis feeds
 each rail at its bond pads.
 
-Our own power and IR run (``make power``) was last made on run r7 (commit
-6c06220, RTL of 39c6efc), with the layer resistances corrected as described
-under `Layer resistances`_. The latest full build is run r9 (commit c11223d,
-same RTL). Our run could not be made on r9 (see `Not covered`_), so for r9
-this report gives sign-off's own power and IR figures beside ours. Every
-table names its run.
+The figures are for run r9 (commit c11223d, RTL of 39c6efc), the latest
+full build. Our own power and IR run (``make power``) was made on r9 after
+the testbench fix of commit cc228f2 (run record "Closure run r9", Own
+checks), with the same netlist and sign-off's extracted parasitics.
+Sign-off's own figures for r9 are given beside ours, and every table names
+its run.
 
 
 Peak cases
@@ -34,9 +34,9 @@ netlist. Each run prints the window of its peak, and
 ``scripts/power_report.tcl`` then sets the activity on every net and computes
 the power with OpenSTA at the fast corner (1.32 V, -40 C), where sign-off
 judges the drop (the specification, Power grid), with the parasitics that
-sign-off extracted from the layout. On r7, 99.55% of the pins are annotated
-from the simulation. Sign-off's power check on r9 annotates 100% of its
-178,489 pins from its own run of the BIST case.
+sign-off extracted from the layout. On r9, 177,683 of the 178,489 pins
+(99.55%) are annotated from the simulation. Sign-off's power check on r9
+annotates all of them from its own run of the BIST case.
 
 .. list-table:: Power at the fast corner
    :header-rows: 1
@@ -49,17 +49,17 @@ from the simulation. Sign-off's power check on r9 annotates 100% of its
      - macros (mW)
      - pads (mW)
    * - back-to-back tracked blinks (``+test=workload``)
-     - r7, ``make power``
+     - r9, ``make power``
      - 1,353,463 to 2,144,317
-     - 118.0
-     - 96.0
+     - 116.9
+     - 95.0
      - 21.7
      - 0.23
    * - all-macro BIST (``+test=bist``)
-     - r7, ``make power``
+     - r9, ``make power``
      - 7,578 to 25,178
-     - 145.2
-     - 89.4
+     - 144.2
+     - 88.4
      - 55.5
      - 0.31
    * - all-macro BIST (``+test=bist``)
@@ -73,8 +73,10 @@ from the simulation. Sign-off's power check on r9 annotates 100% of its
 BIST is the larger case by 23%, because March C- accesses all nine macros in
 every cycle, while the logic draws a little less than in the tracked blinks.
 The drop is therefore judged on BIST, and so are sign-off's own power and IR
-checks. At 1.25 times the peak, the core draws 181.4 mW by our figure for r7
-and 179.1 mW by sign-off's 143.24 mW for r9.
+checks. Our BIST total on r9 is 0.94 mW above sign-off's 143.24 mW, with
+1.1 mW more in the cells and 0.14 mW less in the pads, while the macros
+agree. At 1.25 times the peak, the core draws 180.2 mW by our figure for r9
+and 179.1 mW by sign-off's.
 
 
 Layer resistances
@@ -129,11 +131,12 @@ unless it finds six for each net. The same twelve points are the sources of
 sign-off's IR check.
 
 The current of each pad is the sum over the grid segments that leave its
-bond pad, which ``scripts/ir_drop_map.py`` reads from the current file of the
-IR analysis. On r7 the core draws 109.7 mA in the BIST window and 89.2 mA in
-the tracked blinks.
+bond pad, which ``scripts/ir_drop_map.py`` reads from the current files of
+the IR analysis (``ir_VDD_fast_current.csv`` and ``ir_VSS_fast_current.csv``
+of each case). On r9 the core draws 109.0 mA in the BIST window and 88.4 mA
+in the tracked blinks.
 
-.. list-table:: Core supply pads and their current at the fast corner, run r7
+.. list-table:: Core supply pads and their current at the fast corner, run r9
    :header-rows: 1
 
    * - pad
@@ -144,13 +147,13 @@ the tracked blinks.
    * - ``u_pad_w_vdd0``
      - ``VDD``
      - (105, 1118)
-     - 32.8
-     - 27.0
+     - 32.7
+     - 26.9
    * - ``u_pad_s_vdd0``
      - ``VDD``
      - (905, 105)
-     - 5.9
-     - 5.4
+     - 5.8
+     - 5.3
    * - ``u_pad_n_vdd0``
      - ``VDD``
      - (380, 2343)
@@ -159,23 +162,23 @@ the tracked blinks.
    * - ``u_pad_n_vdd1``
      - ``VDD``
      - (862, 2343)
-     - 5.1
+     - 5.0
      - 3.7
    * - ``u_pad_e_vdd0``
      - ``VDD``
      - (2343, 380)
-     - 15.1
-     - 13.8
+     - 14.9
+     - 13.6
    * - ``u_pad_e_vdd1``
      - ``VDD``
      - (2343, 1103)
-     - 31.8
-     - 26.5
+     - 31.5
+     - 26.1
    * - ``u_pad_w_vss0``
      - ``VSS``
      - (105, 1011)
-     - 36.7
-     - 30.4
+     - 36.5
+     - 30.1
    * - ``u_pad_s_vss0``
      - ``VSS``
      - (1011, 105)
@@ -184,13 +187,13 @@ the tracked blinks.
    * - ``u_pad_n_vss0``
      - ``VSS``
      - (501, 2343)
-     - 13.3
-     - 8.4
+     - 13.2
+     - 8.3
    * - ``u_pad_n_vss1``
      - ``VSS``
      - (1586, 2343)
-     - 7.3
-     - 5.0
+     - 7.2
+     - 4.9
    * - ``u_pad_e_vss0``
      - ``VSS``
      - (2343, 501)
@@ -199,13 +202,13 @@ the tracked blinks.
    * - ``u_pad_e_vss1``
      - ``VSS``
      - (2343, 1224)
-     - 30.5
-     - 24.8
+     - 30.2
+     - 24.5
 
 The west pad and the upper east pad of each net carry more than half of the
 current, and the south pads and the second north pads 4 to 7 mA each. A
-bond wire of ``u_pad_w_vss0`` therefore carries 36.7 mA at the peak, or
-45.9 mA at 1.25 times the peak.
+bond wire of ``u_pad_w_vss0`` therefore carries 36.5 mA at the peak, or
+45.6 mA at 1.25 times the peak.
 
 
 Static drop
@@ -227,33 +230,33 @@ error when a rail is over 1.6%.
      - at 1.25 times the power (limit 2%)
      - worst cell (um)
    * - all-macro BIST
-     - r7, ours
+     - r9, ours
      - ``VDD``
-     - 8.74
-     - 0.662%
-     - 0.83%
-     - ``FILLER_231_2013`` (1333, 1240)
-   * - all-macro BIST
-     - r7, ours
-     - ``VSS``
-     - 8.43
-     - 0.639%
+     - 8.42
+     - 0.638%
      - 0.80%
-     - ``clkbuf_7_87__f_clk_core_regs`` (943, 1698)
-   * - tracked blinks
-     - r7, ours
-     - ``VDD``
-     - 7.48
-     - 0.566%
-     - 0.71%
-     - ``FILLER_231_1977`` (1314, 1240)
-   * - tracked blinks
-     - r7, ours
+     - ``FILLER_363_1996`` (1324, 1739)
+   * - all-macro BIST
+     - r9, ours
      - ``VSS``
-     - 6.33
-     - 0.480%
-     - 0.60%
-     - ``clkbuf_7_87__f_clk_core_regs`` (943, 1698)
+     - 7.02
+     - 0.532%
+     - 0.66%
+     - ``FILLER_417_2014`` (1332, 1947)
+   * - tracked blinks
+     - r9, ours
+     - ``VDD``
+     - 6.83
+     - 0.517%
+     - 0.65%
+     - ``clkbuf_7_6__f_clk_core_regs`` (982, 605)
+   * - tracked blinks
+     - r9, ours
+     - ``VSS``
+     - 5.73
+     - 0.434%
+     - 0.54%
+     - ``FILLER_221_2019`` (1335, 1206)
    * - all-macro BIST
      - r9, sign-off
      - ``VDD``
@@ -269,26 +272,25 @@ error when a rail is over 1.6%.
      - 0.66%
      - ``clkbuf_leaf_354_clk_core_regs`` (1329, 1947)
 
-Our BIST run on r7 reports::
+Our BIST run on r9 reports::
 
-   power_ir: VDD drop 8.74 mV, 0.662% of 1.32 V (within 1.6%), worst at FILLER_231_2013 (1333, 1240)
-   power_ir: VSS drop 8.43 mV, 0.639% of 1.32 V (within 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
+   power_ir: VDD drop 8.42 mV, 0.638% of 1.32 V (within 1.6%), worst at FILLER_363_1996 (1324, 1739)
+   power_ir: VSS drop 7.02 mV, 0.532% of 1.32 V (within 1.6%), worst at FILLER_417_2014 (1332, 1947)
 
-The worst rail is ``VDD`` in BIST, at 0.83% for 1.25 times the peak, which
-leaves 1.17% of the 2%. Its worst point is on a Metal1 rail in the 308 um gap
-between ``acc_ram2`` and ``acc_ram3``, 43 um west of ``acc_ram3``. The worst
-``VSS`` point is a clock buffer of the core clock tree (a ``buf_16``) in the
-tracker's rows east of ``ctx_ram``, 48 um below ``cir_ram0``.
+The worst rail is ``VDD`` in BIST, at 0.80% for 1.25 times the peak, which
+leaves 1.20% of the 2%. Its worst point is on a Metal1 rail in the 226 um gap
+between ``cir_ram0`` and ``rpq_ram0``, 52 um west of ``rpq_ram0``. The worst
+``VSS`` point lies in the same channel, 44 um west of ``rpq_ram1``. Both
+rails are therefore at their worst beside the report queue's macros.
 
-Sign-off's IR check read 8.67 mV (``VDD``) and 8.35 mV (``VSS``) on r7, within
-0.1 mV of ours. On r9 it reads 8.35 and 6.97 mV for 143.24 mW, and both worst
-points are clock leaf buffers 46 um west of the report queue's macros. The
-r9 figures are sign-off's alone, since we have not analysed r9 ourselves.
+Sign-off's IR check on r9 reads 8.35 mV (``VDD``) and 6.97 mV (``VSS``) for
+143.24 mW, within 0.07 mV of ours. Its worst points are two clock leaf
+buffers, each within 5 um of ours.
 
-.. figure:: ../runs/ir_drop_bist_r7.png
+.. figure:: ../runs/ir_drop_bist_r9.png
    :width: 90%
 
-   Static drop on both rails in the BIST window at the fast corner, run r7,
+   Static drop on both rails in the BIST window at the fast corner, run r9,
    with the kit's layer resistances. Each tile of 12 um shows the worst drop
    of the cells in it. The frame joins the bond pads, each labelled with its
    current, and the blank areas are the macros, which have no Metal1 rails.
@@ -296,14 +298,16 @@ r9 figures are sign-off's alone, since we have not analysed r9 ourselves.
 The picture is made by ``scripts/ir_drop_map.py`` from the voltage and
 current files that ``scripts/power_ir.tcl`` writes for the BIST case::
 
-   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r7.png
+   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r9.png
 
 The check must fail on a bad input. ``make power-case`` runs it at three
-times the BIST activity, and on r7 it stops::
+times the BIST activity (432.5 mW), and on r9 it stops::
 
-   power_ir: VDD drop 26.23 mV, 1.987% of 1.32 V (over 1.6%), worst at FILLER_231_2013 (1333, 1240)
-   power_ir: VSS drop 25.30 mV, 1.916% of 1.32 V (over 1.6%), worst at clkbuf_7_87__f_clk_core_regs (943, 1698)
+   power_ir: VDD drop 25.25 mV, 1.913% of 1.32 V (over 1.6%), worst at FILLER_363_1996 (1324, 1739)
+   power_ir: VSS drop 21.06 mV, 1.596% of 1.32 V (within 1.6%), worst at FILLER_417_2014 (1332, 1947)
    [ERROR FLW-0962] static IR drop over 1.6% on a core supply
+
+Here only ``VDD`` goes over the limit, and ``VSS`` stays just under it.
 
 
 Estimates
@@ -314,8 +318,8 @@ The macro power comes from the kit's SRAM Liberty. It has three corners
 the fast figures are characterized at -55 C rather than the cells' -40 C.
 Each corner gives only one energy per clock edge for each combination of the
 port enables and a single leakage figure, with no dependence on data, slew or
-load. The macro figures above (55.5 mW in BIST on r7 and r9, 21.7 mW in the
-tracked blinks on r7) are therefore estimates, and so are the totals, pad
+load. The macro figures above (55.5 mW in BIST and 21.7 mW in the tracked
+blinks on r9) are therefore estimates, and so are the totals, pad
 currents and drops that contain them, sign-off's included. This weighs most
 on the BIST figures, where the macros draw 38% of the power.
 
@@ -323,15 +327,6 @@ on the BIST figures, where the macros draw 38% of the power.
 Not covered
 ===========
 
-- Our own power and IR run was not made on r9. ``make power`` stops in its
-  first step, where Verilator 5.046 builds the testbench around the final
-  netlist with a SAIF trace and fails with an internal error in
-  ``V3Localize``. It has done so since the testbench of commit 3c9c5ed, in
-  which one SPI and one JTAG process send every frame and scan and each test
-  runs as a process of its own. Leaving the testbench's own signals out of
-  the trace avoids the error, but the netlist's nets then drop out of the
-  SAIF as well. For r9 only sign-off's BIST figures exist, and the tracked
-  blinks were not measured on it.
 - The slow and typical corners were not run with the corrected resistances.
 - The activity comes from a simulation without cell delays, so glitch power
   is left out.
