@@ -219,3 +219,13 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; sign-off DRC clean; no antenna net; one capacitance pin (CTX ``A_DOUT[2]``, 65.38 fF against 64 fF)
      - 51.97% at the start, 60.8% after placement
      - r9.rst
+   * - r10
+     - 39c6efc, flow 2eb2a10
+     - placement to fill (synthesis and floorplan from r9); partial sign-off
+     - sign-off: -1.143 (``jtag_tdo``), every other path met
+     - 0 without ``jtag_tdo``
+     - met (sign-off, worst 0.025)
+     - not run
+     - electrical and antenna clean (sign-off); DRC not run
+     - 60.7% after placement
+     - r10.rst

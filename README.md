@@ -96,8 +96,8 @@ the timing ECO, the final stage and the fill. It ended with
     SIGNOFF FAIL kollam_tdoa (not signed off): 25 passed; failed: antenna; open: routing, slack, electrical
 
 Antenna failed only on its pending row, which no net broke any more, and
-the row is removed since, so the same layout now reads OPEN. The three open
-items are in signoff/pending:
+the row is removed since. The three open
+items on r9 were:
 
 - `jtag_tdo` (R1, R14) misses by 1.147 ns in func and bist at the slow
   corner, the best of three attempts (pad cell, clock path, enable path;
@@ -106,9 +106,10 @@ items are in signoff/pending:
   the 4.8 ns budget.
 - One capacitance pin: CTX `A_DOUT[2]` drives 65.38 fF against 64 fF. The
   SRAM output registers were placed along a single row, up to 523 um from
-  their pins. Commit 2eb2a10 places them in a block of up to eight rows
-  (every first load within 68 um of its pin on r10's placement); it needs a
-  full build and sign-off.
+  their pins. Commit 2eb2a10 places them in a block of up to eight rows, and
+  on its build r10 (runs/r10.rst) a partial sign-off finds every pin within
+  its electrical limits and no antenna net, so this row is removed from the
+  pending list. The full sign-off of a clean build with it is still to come.
 - The signal-layer check counts the 40 bond-pad ports on TopMetal2 (a
   `tool:` row, tried again with signoff 1.6d on r7 and r9; our own check
   finds no signal wire above Metal5).
