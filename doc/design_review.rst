@@ -403,9 +403,10 @@ changes they needed went in as one batch before the closure run.
        capacitance pin, CTX ``A_DOUT[2]`` at 65.38 fF against 64 fF (r7: 26
        slew and 6 capacitance pins in the CIR bands). Global routing now
        repairs the nets whose edges pass the bars (216 on r9), and the last
-       pin comes from its output register's placement, fixed in commit
-       2eb2a10 and not yet built to sign-off. The row stands in the pending
-       list (run record "Closure run r9")
+       pin came from its output register's placement, fixed in commit
+       2eb2a10. On its build r10 a partial sign-off finds every pin within
+       its limits (run records "Closure run r9" and "Closure run r10"); the
+       full sign-off of a clean build with it is still to come
    * - R33
      - The ECO's check stopped r5, r6 and r7 when ``jtag_tdo`` ended a few
        ps worse than it started (r7: -1.160 against -1.139 ns), although the
@@ -421,9 +422,10 @@ changes they needed went in as one batch before the closure run.
 Open findings
 -------------
 
-These findings are still open on r9, each with its row in the pending list:
+These findings are still open on r9:
 
 - R1 and R14: ``jtag_tdo`` misses by 1.147 ns, since the two pad arcs alone
   exceed the 40% budget.
-- R32: one capacitance pin, CTX ``A_DOUT[2]`` at 65.38 fF against 64 fF,
-  whose fix (commit 2eb2a10) is not yet built to sign-off.
+- R32: one capacitance pin on r9, CTX ``A_DOUT[2]`` at 65.38 fF against
+  64 fF. Its fix (commit 2eb2a10) is clean in r10's partial sign-off and
+  awaits a full one.
