@@ -429,3 +429,55 @@ These findings are still open on r9:
 - R32: one capacitance pin on r9, CTX ``A_DOUT[2]`` at 65.38 fF against
   64 fF. Its fix (commit 2eb2a10) is clean in r10's partial sign-off and
   awaits a full one.
+
+Known weaknesses
+----------------
+
+These were noticed during closure and left as they are. None breaks a limit
+of the specification, and each is listed with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 40 25
+
+   * - weakness
+     - reason it stays
+     - shown by
+   * - The chains are 1,221 flip-flops long, not the plan's 750, because the
+       first-path store holds about 3,500 of the 9,700 flip-flops. A load
+       takes 48.8 us at 25 MHz.
+     - Only the test time grows. The eight chains stay within one flip-flop
+       of each other, which is the specification's bar.
+     - ``make check-scan`` and the chain file of r9
+   * - Our own BIST power reads 0.7% above sign-off's (144.2 against
+       143.2 mW), mostly in the core clock tree's buffers.
+     - The cause is not traced. Both stay far below the drop limit (0.80%
+       of the supply at 1.25 times against 2%).
+     - ``make power`` and sign-off power on r9
+   * - The ECO takes out again the one or two drive buffers that find no
+       free site (CIR0 ``dout[19]`` and ``dout[21]`` on r9, ACC2
+       ``a_dout[6]`` on r10).
+     - Those nets stay within every electrical limit in sign-off.
+     - sign-off electrical on r9 and r10
+   * - The power check's failing case (three times the activity) fails on
+       ``VDD`` alone. ``VSS`` reaches 1.596%.
+     - The case still fails as it must. A case that fails on both rails
+       would need a heavier planted fault.
+     - ``make power-case`` on r9
+   * - The ECO's incremental routing reroutes about 9,000 neighbour nets and
+       takes about 40 minutes, and global routing takes about 35 minutes,
+       15 of them in hold repair on its estimates.
+     - Only the run time is affected.
+     - logs of r9
+   * - A comment edit in the constraints reruns synthesis and every stage
+       after it, since the constraints are part of the synthesis stage's
+       inputs.
+     - Only the run time is affected. The stage hashes stay simple.
+     - the Makefile's stage hashes
+   * - The three SRAM wrappers repeat the BIST stage's port map (about 25
+       lines), the three SRAM models of the testbench repeat one shape, and
+       the scan stitcher and the chain writer share about 25 lines of
+       chain walking.
+     - The RTL and the stitcher are frozen with the build. A change there
+       would rebuild the chip for no change in function.
+     - ``duplicates`` on the tree

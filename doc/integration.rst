@@ -313,8 +313,9 @@ not lost. Its first blink counts as a miss, and the tracker tries the next
 one, a period later.
 
 A new anchor goes through three states. Cold blinks are searched over 508
-lags and step their start by a quarter symbol on each try, and in the
-reference model every anchor was found within four tries. The next blink is
+lags and step their start by a quarter symbol on each try, so one try in
+every four starts within 64 samples of the symbol alignment (the
+specification, Scheduling). The next blink is
 searched in the acquiring state and gives the clock offset, and from then on
 the anchor is tracked. Its first report therefore comes from its third
 detected blink, at least three periods after seeding.
@@ -373,14 +374,14 @@ report.
 
 ``torn_read`` errs on the safe side. A tracker write to any part of the
 anchor's window during the burst sets it, even where the host had already
-read those words, so a repeated read now and then was not needed. It is never
-left clear for a read that mixes two blinks. Context reads through
-``CTX_DATA`` follow the same rule, and the same check applies to them.
+read those words, so the host now and then repeats a read that was whole.
+A read that mixes two blinks always sets it. Context reads through
+``CTX_DATA`` follow the same rule (the interface, Where requests meet).
 
 Where the host's accesses meet the tracker's on the same memory, the data path
-goes first and the host waits at most 56 ``clk`` cycles, which the dummy
-byte of a read covers. Every other meeting of requests, with its outcome, is
-listed in the interface, Where requests meet.
+goes first. A host read waits at most 12 ``clk`` cycles, which the dummy
+byte covers, and a host write at most 56. Every other meeting of requests,
+with its outcome, is listed in the interface, Where requests meet.
 
 
 Memory BIST from the TAP
@@ -464,7 +465,8 @@ that is handed over.
    * - SDC
      - the constraints of each mode: func, shift, capture and bist
    * - pinout
-     - the interface, Pins
+     - the Kollam-TDOA pinout, written from the final database, with the
+       bond pad centre of every pad (signal timing in the interface, Pins)
    * - test description
      - the Kollam-TDOA test description with the chain order file
    * - IR report
@@ -493,8 +495,8 @@ every supply pin connected. Three items are left:
      - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
    * - capacitance
      - ``A_DOUT[2]`` of ``ctx_ram``, 65.38 fF against 64 fF, in every mode
-     - None at the pins. It is the one electrical miss of r9, to be fixed
-       inside the chip.
+     - None at the pins. It is the one electrical miss of r9, and the
+       partial sign-off of r10 finds none.
    * - signal layers
      - 40 ports on TopMetal2
      - None. Sign-off's layer check counts the signal ports on their bond
@@ -507,8 +509,12 @@ They are placed beside their pins before global placement, but on r9 the
 search walked one row for up to 1,900 um before it tried the next, and
 ``ctx_ram``'s registers stood up to 523 um along the row from their pins.
 The repair then put a buffer on ``A_DOUT[2]`` halfway to its register, 217 um
-away. Commit 2eb2a10 searches eight rows at each step outward, and it has
-not yet been built through sign-off.
+away. Commit 2eb2a10 searches eight rows at each step outward. On its
+build r10, a partial sign-off (electrical, slack, antenna and clocks) finds
+every pin within its slew, capacitance and fanout limits and ``jtag_tdo`` at
+-1.143 ns (run record "Closure run r10"). DRC, LVS and the other checks
+were not run on r10, and a full sign-off of a clean build with the fix is
+still to be made.
 
 Two more things are open. The current and drop of the pad ring's ``IOVDD``
 and ``IOVSS`` are unknown (the Kollam-TDOA peak power and IR drop report, Not

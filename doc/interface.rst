@@ -408,10 +408,9 @@ while BIST holds the memories, and ``accumulator_busy`` while the symbol
 buffer is in use. ``spi_irq`` is high while ``irq_enable`` is set and either
 ``queue_not_empty`` or a sticky bit is set.
 
-``CARRIER_GAIN`` resets to 128 because the carrier loop is unstable at 1,024
-(the specification, Carrier loop). Setting ``rx_enable`` starts the
-scheduling of blinks. Clearing it stops the scheduling of new blinks, and a
-blink in flight runs to its end.
+``CARRIER_GAIN`` resets to 128 (the specification, Carrier loop). Setting
+``rx_enable`` starts the scheduling of blinks. Clearing it stops the
+scheduling of new blinks, and a blink in flight runs to its end.
 
 
 Reports
@@ -725,7 +724,8 @@ A BIST run from the tester goes as follows:
 #. Shift 0x2 into the instruction register, then shift 1 through the data
    register and pass Update-DR.
 #. Shift 0x3 into the instruction register and capture and shift the 93 status
-   bits until busy is 0 and done is 1. BIST takes about 2,600 ``clk`` cycles.
+   bits until busy is 0 and done is 1. BIST takes about 2,580 ``clk`` cycles
+   (18.4 us).
 #. Every macro passes when its pass bit is 1 and its fail bit is 0.
 
 

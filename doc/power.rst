@@ -285,7 +285,7 @@ rails are therefore at their worst beside the report queue's macros.
 
 Sign-off's IR check on r9 reads 8.35 mV (``VDD``) and 6.97 mV (``VSS``) for
 143.24 mW, within 0.07 mV of ours. Its worst points are two clock leaf
-buffers, each within 5 um of ours.
+buffers, each within 6 um of ours, and several cells tie with each of them.
 
 .. figure:: ../runs/ir_drop_bist_r9.png
    :width: 90%

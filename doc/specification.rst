@@ -53,8 +53,9 @@ host.
 
 As an example, take a tracked anchor on the chip as built, with
 ``LAG_COUNT`` at 4. The lag array runs 16 passes of 127 rows after the SFD
-decision, and the buffer is free 2,035 cycles (14.5 us) after it. Scaled to
-8 accumulators that is 1,018 cycles, well inside the 1,400 allowed.
+decision, and the buffer is free 2,035 cycles (14.5 us) after it, as the
+workload run in r9's sign-off measured. Scaled to 8 accumulators that is
+1,018 cycles, well inside the 1,400 allowed.
 
 
 Clocks and modes
@@ -342,9 +343,8 @@ after a start or restart has class 0 and no metrics. The class is known four
 cycles after the symbol's last row, early enough to stop or replace the write
 of the next symbol's row 0. The preamble flag ``pre`` is set when the last
 finished symbol's class is +1. The accumulator reports
-``locked = accumulating & (tracked | pre)`` to gain control. In the reference
-model the default SYM_SHIFT of 3 classes the preamble reliably once the
-strongest path is about 1.4 noise standard deviations or more.
+``locked = accumulating & (tracked | pre)`` to gain control. SYM_SHIFT
+resets to 3.
 
 Carrier loop
 ------------
@@ -359,9 +359,10 @@ about 50 cycles (16 multiply and 32 divide steps), well inside the 127 cycles
 of a symbol. The frequency at the SFD decision goes to the tracker, which
 stores it in context word 7 for a detected blink.
 
-``CARRIER_GAIN`` resets to 128. At 1,024 the loop is unstable: in the
-reference model f swings to about +-4,000 and the SFD is not found, while at
-128 the SFD is found in 39 of 40 trials.
+``CARRIER_GAIN`` resets to 128. The value was chosen in the reference model,
+where the loop was unstable at 1,024 and the SFD was missed. No kept model
+test or testbench run repeats that comparison. The testbench receives
+blinks with the loop at 128 and with it switched off (0).
 
 SFD detection
 -------------
@@ -527,12 +528,10 @@ The guard is rounded up to whole symbols, so that the lead is a whole number
 of symbols in every state and the symbols of an acquiring or tracked blink
 line up with the accumulator's. A cold anchor's arrival is known only to
 within its window, and when a blink's symbols start near the middle of the
-accumulator's symbols the SFD is missed. In the reference model that happened
-for offsets between about 160 and 352 samples. The quarter-symbol shift moves
+accumulator's symbols the SFD is missed. The quarter-symbol shift moves
 each cold try on by 127 samples, so one of four tries in a row starts within
-64 samples of alignment. In 96 model trials every anchor was acquired within
-four cold tries, after 1.79 on average. An acquiring anchor's arrival is
-already known to a sample, so it takes no shift.
+64 samples of alignment. An acquiring anchor's arrival is already known to a
+sample, so it takes no shift.
 
 Before arming, the tracker compares ``t_start`` with the current sample time
 (10 times ``now_cycle``). A blink whose start is already behind is not armed
@@ -726,8 +725,11 @@ leaves free, so no step above ever waits for the host. The host cannot ask
 often either. At the fastest SCK of 8.75 MHz a bit lasts 16 core cycles, so a
 burst of ``CIR_DATA`` or ``CTX_DATA`` reads asks for one word every 512
 cycles, and a maximal burst lands at most five requests in one update. In
-the capacity run every update took 2,250 to 2,266 cycles, with or without
-host accesses during it.
+the testbench's ``update_load`` case in r9's sign-off, with read bursts at
+the fastest SCK through every update, each report raised ``spi_irq`` 2,285
+to 2,288 cycles after the ``fe_clk`` edge that captured the last SFD sample.
+That count starts a few cycles before the decision, and it stays within the
+2,296 of the table.
 
 The tracker arms the next blink only after the previous update and its scan.
 If that blink's ``t_start`` has already passed when the arm calculation reads
@@ -776,7 +778,7 @@ Memories
      - ``sram_1p_256x32``
      - anchor contexts
 
-Together the macros take 813,451 um2. The accumulator macros sit in
+Together the macros take 813,449 um2. The accumulator macros sit in
 ``tdoa_core``, the CIR and context macros in ``tracker`` and the queue macros
 in ``report_queue``. Each wrapper ties ``*_DLY`` high and the bit masks to
 all ones, brings out the BIST port and registers ``DOUT`` at the macro's edge,
@@ -801,9 +803,9 @@ every clock gate and the output enables forced on in ``test_mode``.
 
 There are eight chains on functional pins (the interface, Test access),
 balanced within one flip-flop and ordered from placement. The first synthesis
-has 10,082 flip-flops at ``LAG_COUNT`` 8. Each lag accumulator holds 88 of
-them with its shadow, so the chip as built at 4 has about 9,700, and the
-chains hold about 1,220 each.
+(run synth1_lag8) has 10,085 flip-flops at ``LAG_COUNT`` 8. Each lag
+accumulator holds 88 of them with its shadow, so the chip as built at 4 has
+about 9,700, and the chains hold about 1,220 each.
 
 Falling-edge flip-flops sit at the head of their chain, ahead of every
 rising-edge one. A falling-edge flip-flop that follows a rising-edge one in a
@@ -1006,11 +1008,11 @@ macro area at 52% utilization, counting cells and macros over the core::
 
 The macro sizes are listed under `Memories`_. Our first estimate
 was a 1,600 um core, which stands for about 518,000 um2 of cells (about 17 um2
-for each of 31,000 instances). The first synthesis, at ``LAG_COUNT`` 8, gave
-39,084 logic cells of 749,879 um2 (about 19 um2 each), which makes a 1,735 um
-core and a 2,467 um die. The chip is built at ``LAG_COUNT`` 4 (see `Size and
-LAG_COUNT`_), and the outline is fixed from its synthesis and never grows after
-that.
+for each of 31,000 instances). The first synthesis, at ``LAG_COUNT`` 8 (run
+synth1_lag8), gave 39,279 logic cells of 751,445 um2 (about 19 um2 each),
+which makes a 1,735 um core and a 2,467 um die. The chip is built at
+``LAG_COUNT`` 4 (see `Size and LAG_COUNT`_), and the outline is fixed from its
+synthesis and never grows after that.
 
 From the core's edge outwards each side adds 45 um for the core supply ring,
 the 180 um pad, the 70 um bond pad and the 70 um seal-ring offset, so the die
@@ -1157,9 +1159,10 @@ through a chain of delay cells beside each register. For a chain of delay
    setup:  d_slow  <=  10.016 + clock pad + branch - 0.2 - setup - 6.5 - data pad
    hold:   d_fast  >=  clock pad + branch + 0.05 - hold - 1.0 - data pad
 
-Take ``fall_data[16]`` on a trial layout. Its branch gives 1.85 ns at the
-slow corner and 2.05 ns at the fast corner from the pin, its data pad 1.73
-and 0.06 ns, with setup 0.33 ns and hold -0.10 ns. The chain may then take at
+As an example, take ``fall_data[16]`` on an early trial layout, which no run
+record keeps, so its figures show the method only. Its branch gives 1.85 ns
+at the slow corner and 2.05 ns at the fast corner from the pin, its data pad
+1.73 and 0.06 ns, with setup 0.33 ns and hold -0.10 ns. The chain may then take at
 most 10.016 + 1.85 - 0.2 - 0.33 - 6.5 - 1.73 = 3.10 ns at the slow corner
 and must take at least 2.05 + 0.05 - 0.10 - 1.0 - 0.06 = 0.94 ns at the
 fast corner. A delay cell is about 2.7 times slower at the slow corner than
@@ -1210,10 +1213,12 @@ fall arc (0.68 to 0.89 ns with a fast edge), one inverter, clock-to-output
 3.15 ns) take about 4.6 ns, or 4.85 ns with the 5% derate. We use the 16 mA
 pad because the pad Liberty shows it faster than the 30 mA one at 3 pF
 (about 3.15 against 3.37 ns at the slow corner). This is the tightest path
-in the chip. On the routed layout it misses by 1.18 ns, because the clock
-pad's fall arc at the 1.5 ns TCK edge takes 1.75 ns and the output pad 3.46 ns
-into 3.25 pF (run record "Design review paths on the final layout"). ``jtag_tms``
-and ``jtag_tdi`` have 50 - 20 - 0.2 = 29.8 ns.
+in the chip. On r9's routed layout it misses by 1.147 ns (run record
+"Closure run r9"), because the clock pad's fall arc at the 1.5 ns TCK edge
+takes 1.77 ns there and the output pad 3.43 ns into 3.25 pF. The run record
+"jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,
+clock path or enable path closes it. ``jtag_tms`` and ``jtag_tdi`` have
+50 - 20 - 0.2 = 29.8 ns.
 
 Tester budget
 -------------
@@ -1228,10 +1233,11 @@ timed together, with no clock groups. The tester changes every input between
 output 8.0 ns before the next rising edge, so inputs have an input delay of
 4.0 to 8.0 ns and outputs an output delay of 0.0 to 8.0 ns, both against
 ``clk``. The 4.0 ns minimum is longer than the core clock's insertion delay
-(2.8 ns at the slow corner), so no input changes inside a register's hold
-window and the scan inputs need no hold delay. An input then leaves 32 ns to
-the first scan cell, and an output launched on a rising edge has 32 ns to its
-pin. ``jtag_tdo`` is launched on the falling edge and has 12 ns for its
+(2.86 ns at the slow corner on the first clock tree, run cts1), so no input
+changes inside a register's hold window and the scan inputs need no hold
+delay. Shift hold is met at both corners in r9's sign-off. An input then
+leaves 32 ns to the first scan cell, and an output launched on a rising edge
+has 32 ns to its pin. ``jtag_tdo`` is launched on the falling edge and has 12 ns for its
 4.85 ns path.
 
 In capture the clocks run at their functional periods and are asynchronous
@@ -1255,12 +1261,12 @@ Size and LAG_COUNT
 
 ``LAG_COUNT`` is 4, 8, 12 or 16, set by ``KOLLAM_LAG_COUNT`` when it is
 defined and 4 otherwise. We planned 8 and fixed the count from the first
-synthesis, because it moves the size most. At 8 that synthesis gave about
-39,100 logic cells before scan (counting neither synthesis buffers nor ties)
-and 10,082 flip-flops, against a plan of about 31,000 instances. The lag
-array takes about 5,000 of those cells at 8 and about 3,000 at 4, so the chip
-is built at 4, which gives about 37,000 cells and is the allowed count
-nearest the plan. The specification's bar is 62,000, twice the plan.
+synthesis, because it moves the size most. At 8 that synthesis (run
+synth1_lag8) gave 39,279 logic cells before scan (counting neither synthesis
+buffers nor ties) and 10,085 flip-flops, against a plan of about 31,000
+instances. The lag array takes about 5,000 of those cells at 8 and about
+3,000 at 4, so the chip is built at 4, which gives about 37,000 cells and is
+the allowed count nearest the plan. The specification's bar is 62,000, twice the plan.
 
 The flip-flop count is well above the plan's 6,000, mainly because of the
 first-path store (64 results of 55 bits, about 3,500 flip-flops, see `First
@@ -1317,8 +1323,8 @@ The limits at 12 are rounded down, because the figure scaled back to 8 must
 not pass 1,400 or 8,200. The cold search binds at every count. Sign-off
 scales the figures of the chip as built to 8: 2,035 * 4 / 8 = 1,018 of 1,400
 for the tracked release and 16,132 * 4 / 8 = 8,066 of 8,200 for the cold
-search. The testbench also runs the workload in extra configurations at 8
-and 16, which define ``KOLLAM_LAG_COUNT``.
+search, the figures of r9's sign-off. The testbench also runs the workload
+in extra configurations at 8 and 16, which define ``KOLLAM_LAG_COUNT``.
 
 
 Figures

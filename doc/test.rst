@@ -95,8 +95,9 @@ In run r9 ``jtag_tdo`` is valid 1.147 ns too late for the JTAG window at
 the slow corner. It changes 5.95 ns after the falling ``jtag_tck`` edge at
 the pin, with a 1.5 ns clock edge, where the window leaves 4.8 ns after the
 0.2 ns clock uncertainty. Until that is closed, the tester must run TCK at
-15 MHz or less, where the last 40% of the period starts 6.67 ns after the
-falling edge.
+16 MHz or less, where the last 40% of the period starts 6.25 ns after the
+falling edge, which covers the 5.95 ns and the uncertainty. The limit for
+heavier loads is derived in the Kollam-TDOA integration notes, Board loads.
 
 The three clocks are asynchronous in capture, as in functional mode, and the
 constraints time no path from one clock to another with a hold check. A
@@ -334,7 +335,10 @@ takes about 2,580 ``clk`` cycles (18.4 us) once the start has reached the
 core. Busy reads 1 from the Update-DR on, and done reaches the status two or
 three ``jtag_tck`` cycles after the run ends, through the synchronizer. In
 the testbench's BIST run in r9's sign-off, the status scans (one every
-400 ns) saw busy from 7,578 ns to 25,178 ns, for 17.6 us.
+400 ns) saw busy from 7,578 ns to 25,178 ns. The scans start only once
+``MBIST_STATUS`` is loaded after the start, so the first and last scans that
+show busy lie inside the busy span, and the 17.6 us between them is shorter
+than the run.
 
 
 Verification
@@ -571,8 +575,8 @@ V = 1:
      - 23
      - stuck at 1
 
-The nine runs take 259 us of simulated time, about 0.3 s on the RTL and about
-10 s on the final netlist.
+In r9's sign-off the ``+test=tap +sram_fault=each`` run ended at 263 us of
+simulated time, after 0.3 s on the RTL and 6 to 10 s on the final netlist.
 
 .. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r9
    :header-rows: 1
