@@ -20,6 +20,7 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_relea
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_timing.tcl eco_route.tcl)
+CLOCK_PIN_SCRIPTS := flow/scripts/eco_clock_pins.tcl
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
 GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 
@@ -42,6 +43,7 @@ $(eval $(call stage_hash,place,$(PLACE_SCRIPTS) flow/config.mk))
 $(eval $(call stage_hash,cts,$(CTS_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,route,$(ROUTE_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,eco,$(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
+$(eval $(call stage_hash,clock_pins,$(CLOCK_PIN_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,final,$(FINAL_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,gds,$(GDS_SCRIPTS)))
 
@@ -110,9 +112,29 @@ $(RESULTS)/5_route_eco.odb: $(RESULTS)/5_route_routed.odb $(HASHES)/eco.sha
 	done
 	cp $(RESULTS)/eco_routed.odb $@
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/final.sha
+# Clock pins that the tree's hook left on a trunk net (the lockup latches)
+# get a buffer beside them on the ECO database. The step works in a results
+# folder of its own, so that the ECO's routing and checks serve unchanged and
+# the ECO's own files stay as they were.
+CLOCK_PINS := $(RESULTS)/clock_pins
+CLOCK_RUN = $(ORFS) run RESULTS_DIR=$(CLOCK_PINS) REPORTS_DIR=$(CLOCK_PINS) RUN_LOG_NAME_STEM
+$(RESULTS)/5_route_clock.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/clock_pins.sha
+	rm -rf $(CLOCK_PINS)
+	mkdir -p $(CLOCK_PINS)
+	cp $(RESULTS)/5_route_eco.odb $(CLOCK_PINS)/clock_work.odb
+	cp $(RESULTS)/eco_*_start.slack $(RESULTS)/eco_*_repair.slack $(CLOCK_PINS)/
+	ECO_INPUT=clock_work.odb ECO_OUTPUT=clock_work.odb $(CLOCK_RUN)=eco_clock_pins RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_pins.tcl
+	ECO_INPUT=clock_work.odb ECO_OUTPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_RUN)=eco_clock_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
+	ECO_INPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_RUN)=eco_clock_extract RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
+	for mode in $(ECO_MODES); do \
+	  ECO_INPUT=clock_routed.odb ECO_MODE=$$mode ECO_REPAIR=0 $(ECO_ENV) \
+	    $(CLOCK_RUN)=eco_clock_check_$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
+	done
+	cp $(CLOCK_PINS)/clock_routed.odb $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route_clock.odb $(HASHES)/final.sha
 	$(ORFS) clean_finish
-	cp $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route_clock.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
