@@ -8,8 +8,9 @@ and R10 to R14 on the plan once those were fixed. Every fix is now part of the
 Kollam-TDOA specification. The last column names the testbench runs by their
 plusargs and the sign-off reports that cover each finding, and each figure
 there names the run that made it. Every testbench run named passed in the
-full sign-off run on r7 (commit 6c06220), on the RTL and on the synthesized
-and final netlists. The findings still open are listed at the end.
+full sign-off run on r11, the release build, on the RTL and on the
+synthesized and final netlists (17 of 17 bench runs, 24 of 24 gate-level
+items). The findings still open are listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +30,9 @@ and final netlists. The findings still open are listed at the end.
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - open. Sign-off timing of r9 reads -1.147 ns in func and bist at the
-       slow corner (r7: -1.160 ns, r2: -1.181 ns), and the row stands in the
-       pending list.
+     - open. Sign-off timing of r11 reads -1.166 ns in func and bist at
+       the slow corner (r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the
+       row stands in the pending list.
        ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
        20 MHz, with scans paused in Pause-DR and Pause-IR
    * - R2
@@ -189,8 +190,8 @@ and final netlists. The findings still open are listed at the end.
      - open with R1. The run record "jtag_tdo against its budget" shows
        three attempts (pad cell, clock path, enable path) that all miss by
        1.16 ns or more on r2, because the clock pad's fall arc and the pad's
-       enable arc alone exceed the budget. On r9 the path reads -1.147 ns
-       (r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
+       enable arc alone exceed the budget. On r11 the path reads -1.166 ns
+       (r9: -1.147 ns, r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
        3 pF)
 
 Findings after the first full pass
@@ -283,9 +284,10 @@ changes they needed went in as one batch before the closure run.
        the floorplan reserves a fixed diode in the band for every input pin
        facing it, before any cell is placed. After the repair on the global
        routes each pin is joined to its reserved diode.
-     - sign-off antenna of r9, which finds no net over the ratio (r7: 2
-       nets in the CIR0 band). All 744 reserved diodes were joined (run
-       record "Closure run r9"; r8 left 69 CIR0 pins without a diode)
+     - sign-off antenna of r9 and r11, which find no net over the ratio
+       (r7: 2 nets in the CIR0 band). All 744 reserved diodes were joined
+       on both (run records "Closure run r9" and "Release run r11"; r8 left
+       69 CIR0 pins without a diode)
    * - R23
      - On r3's extracted layout capture and func missed setup by up to
        0.85 ns. Gates of the gearbox and derotator split by a macro and its
@@ -399,14 +401,14 @@ changes they needed went in as one batch before the closure run.
        keeps changed cells within 60 um of their place. A buffer that finds
        no site is taken out again (26 on r7, mostly CIR output registers in
        their full channel band).
-     - open on one pin. The sign-off of r9 finds no slew miss and one
-       capacitance pin, CTX ``A_DOUT[2]`` at 65.38 fF against 64 fF (r7: 26
-       slew and 6 capacitance pins in the CIR bands). Global routing now
-       repairs the nets whose edges pass the bars (216 on r9), and the last
-       pin came from its output register's placement, fixed in commit
-       2eb2a10. On its build r10 a partial sign-off finds every pin within
-       its limits (run records "Closure run r9" and "Closure run r10"); the
-       full sign-off of a clean build with it is still to come
+     - the sign-off of r11, which finds every pin within its slew,
+       capacitance and fanout limits (37 of 37 items). On r9 one
+       capacitance pin was left, CTX ``A_DOUT[2]`` at 65.38 fF against
+       64 fF (r7: 26 slew and 6 capacitance pins in the CIR bands). Global
+       routing now repairs the nets whose edges pass the bars (252 on r11),
+       and the last pin came from its output register's placement, fixed in
+       commit 2eb2a10 (run records "Closure run r9", "Closure run r10" and
+       "Release run r11")
    * - R33
      - The ECO's check stopped r5, r6 and r7 when ``jtag_tdo`` ended a few
        ps worse than it started (r7: -1.160 against -1.139 ns), although the
@@ -418,17 +420,29 @@ changes they needed went in as one batch before the closure run.
      - the bist check on r7's routed ECO database, which passes with a
        warning on ``jtag_tdo`` (-1.160 against -1.139 ns), run record
        "Closure run r7"
+   * - R34
+     - On r11 sign-off found one clock pin over 150 ps at the typical
+       corner: the lockup latch ``scan_lockup_0_0`` (152.01 ps), which the
+       tree builder left on an ``fe_clk`` trunk net. The tree's hook buffers
+       registers on trunks, but finds them by their ``CLK`` pin and so
+       passed over the latches.
+     - medium
+     - A stage after the ECO gives every clock pin still on a trunk a
+       buffer beside it and routes and checks the change with the ECO's
+       scripts (r11: one latch, 188 to 42 ps at the slow corner on our own
+       extraction).
+     - the sign-off of r11, whose clock check passes 32 of 32 items once
+       the latch is buffered (run record "Release run r11")
 
 Open findings
 -------------
 
-These findings are still open on r9:
+One finding is still open on r11:
 
-- R1 and R14: ``jtag_tdo`` misses by 1.147 ns, since the two pad arcs alone
-  exceed the 40% budget.
-- R32: one capacitance pin on r9, CTX ``A_DOUT[2]`` at 65.38 fF against
-  64 fF. Its fix (commit 2eb2a10) is clean in r10's partial sign-off and
-  awaits a full one.
+- R1 and R14: ``jtag_tdo`` misses by 1.166 ns in func and bist at the slow
+  corner, since the two pad arcs alone exceed the 40% budget. Three
+  attempts are recorded in the run record "jtag_tdo against its budget
+  (three attempts)", and the miss stays on the pending list with that cause.
 
 Known weaknesses
 ----------------
@@ -448,7 +462,7 @@ of the specification, and each is listed with its reason.
        takes 48.8 us at 25 MHz.
      - Only the test time grows. The eight chains stay within one flip-flop
        of each other, which is the specification's bar.
-     - ``make check-scan`` and the chain file of r9
+     - ``make check-scan`` and the chain file of r11
    * - Our own BIST power reads 0.7% above sign-off's (144.2 against
        143.2 mW), mostly in the core clock tree's buffers.
      - The cause is not traced. Both stay far below the drop limit (0.80%
@@ -456,19 +470,20 @@ of the specification, and each is listed with its reason.
      - ``make power`` and sign-off power on r9
    * - The ECO takes out again the one or two drive buffers that find no
        free site (CIR0 ``dout[19]`` and ``dout[21]`` on r9, ACC2
-       ``a_dout[6]`` on r10).
+       ``a_dout[6]`` on r10, none on r11).
      - Those nets stay within every electrical limit in sign-off.
-     - sign-off electrical on r9 and r10
+     - sign-off electrical on r9, r10 and r11
    * - The power check's failing case (three times the activity) fails on
        ``VDD`` alone. ``VSS`` reaches 1.596%.
      - The case still fails as it must. A case that fails on both rails
        would need a heavier planted fault.
      - ``make power-case`` on r9
-   * - The ECO's incremental routing reroutes about 9,000 neighbour nets and
-       takes about 40 minutes, and global routing takes about 35 minutes,
-       15 of them in hold repair on its estimates.
+   * - The ECO's incremental routing reroutes about 9,000 neighbour nets
+       (9,633 on r11) and takes 30 to 40 minutes, and the global routing
+       stage takes 38 minutes, 30 of them in the repairs and antenna rounds
+       that follow the router.
      - Only the run time is affected.
-     - logs of r9
+     - logs of r9 and r11
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's
        inputs.
@@ -481,3 +496,8 @@ of the specification, and each is listed with its reason.
      - The RTL and the stitcher are frozen with the build. A change there
        would rebuild the chip for no change in function.
      - ``duplicates`` on the tree
+   * - The tree's hook buffers registers left on a clock trunk but finds
+       them by their ``CLK`` pin, so it passes over the lockup latches.
+     - The clock-pin stage after the ECO buffers them instead (R34). A
+       change in the hook would rebuild the tree and every stage after it.
+     - the clock-pin stage's log on r11 (one latch)

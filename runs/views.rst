@@ -1,6 +1,80 @@
 Hand-off views
 ==============
 
+Views from r11
+--------------
+
+``make views`` wrote every hand-off view from the final database of r11,
+the release build (flow inputs of commit 07e7936), and ``make read-views``
+read each one back with the tool that consumes it. ``make read-views-case``
+then failed on its two planted faults, as it must. The three steps took
+from 22:08 to 22:28 on a machine that was running sign-off beside them. The
+views carry r11's one timing miss (``jtag_tdo``, pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back by
+     - result on r11
+   * - LEF
+     - OpenROAD ``read_lef``
+     - block of 2448 by 2448 um, 40 signal pins
+   * - Liberty, slow and fast
+     - OpenSTA, the block in a wrapper
+     - 8 outputs timed, latest clock to output 7.959 ns slow, 5.353 ns fast
+   * - netlist with SPEF, slow, typical and fast
+     - OpenSTA, ``read_spef`` on the written netlist
+     - 53,302 nets extracted, every routed net annotated
+   * - SDC, each mode
+     - OpenSTA ``read_sdc``, each mode at each corner
+     - see below
+
+Worst slack of the written netlist, SPEF and SDC (ns). A setup slack of
+0.000 is a latch that borrows time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - hold slow
+     - setup typical
+     - hold typical
+     - setup fast
+     - hold fast
+   * - func
+     - -1.166 (``jtag_tdo``)
+     - 0.069
+     - met
+     - 0.052
+     - met
+     - 0.028
+   * - shift
+     - met
+     - 0.069
+     - met
+     - 0.052
+     - met
+     - 0.028
+   * - capture
+     - met
+     - 0.069
+     - met
+     - 0.052
+     - met
+     - 0.028
+   * - bist
+     - -1.166 (``jtag_tdo``)
+     - 0.069
+     - met
+     - 0.052
+     - met
+     - 0.028
+
+These agree with sign-off's timing of r11 (``jtag_tdo`` -1.1664 ns in func
+and bist at the slow corner, every other path met).
+
 Views from r9
 -------------
 
