@@ -229,3 +229,13 @@ area after the stage; utilization counts cells and macros over the core.
      - electrical and antenna clean (sign-off); DRC not run
      - 60.7% after placement
      - r10.rst
+   * - r11
+     - 39c6efc, flow 07e7936
+     - synthesis to fill from an empty build folder (resumed twice, see its record), the clock-pin stage; full sign-off and release bars
+     - sign-off: -1.166 (``jtag_tdo``), every other path met
+     - 0 without ``jtag_tdo``
+     - met in every mode at both corners (sign-off, worst 0.028)
+     - 0
+     - 0 router violations; sign-off DRC clean; no antenna net; every pin within its electrical limits; SIGNOFF OPEN
+     - 51.97% at the start, 60.7% after placement
+     - r11.rst
