@@ -463,21 +463,23 @@ of the specification, and each is listed with its reason.
      - Only the test time grows. The eight chains stay within one flip-flop
        of each other, which is the specification's bar.
      - ``make check-scan`` and the chain file of r11
-   * - Our own BIST power reads 0.7% above sign-off's (144.2 against
-       143.2 mW), mostly in the core clock tree's buffers.
-     - The cause is not traced. Both stay far below the drop limit (0.80%
-       of the supply at 1.25 times against 2%).
-     - ``make power`` and sign-off power on r9
+   * - Our own BIST power reads 0.7% above sign-off's (r11: 144.2 against
+       143.3 mW; r9: 144.2 against 143.2 mW), mostly in the core clock
+       tree's buffers.
+     - The cause is not traced. Both stay far below the drop limit (0.79%
+       of the supply at 1.25 times against 2% on r11).
+     - ``make power`` and sign-off power on r9 and r11
    * - The ECO takes out again the one or two drive buffers that find no
        free site (CIR0 ``dout[19]`` and ``dout[21]`` on r9, ACC2
        ``a_dout[6]`` on r10, none on r11).
      - Those nets stay within every electrical limit in sign-off.
      - sign-off electrical on r9, r10 and r11
-   * - The power check's failing case (three times the activity) fails on
-       ``VDD`` alone. ``VSS`` reaches 1.596%.
-     - The case still fails as it must. A case that fails on both rails
-       would need a heavier planted fault.
-     - ``make power-case`` on r9
+   * - On r9 the power check's failing case (three times the activity)
+       failed on ``VDD`` alone, with ``VSS`` at 1.596%.
+     - Closed on r11, where the case fails on both rails (``VDD`` 1.895%,
+       ``VSS`` 1.714%, against 1.6%). Nothing in the case changed, so a
+       later layout can again leave one rail just under the bar.
+     - ``make power-case`` on r9 and r11
    * - The ECO's incremental routing reroutes about 9,000 neighbour nets
        (9,633 on r11) and takes 30 to 40 minutes, and the global routing
        stage takes 38 minutes, 30 of them in the repairs and antenna rounds

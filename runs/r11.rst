@@ -138,5 +138,15 @@ corners (worst 0.028 ns). The figures are in runs/signoff.csv.
 ECO changes no cell on that path, so the loss comes from nets routed again
 beside it. It was not traced further.
 
-The release bars (``signoff run --release``, three cores, beside the run
-above) are reported under "Release bars" below.
+Release bars
+------------
+
+``signoff run --release`` ran once on the same layout, with three cores
+beside the run above, from 22:03 to 00:13. Under the release bars nothing
+may be open, so the two pending items fail there, and it ended::
+
+   SIGNOFF FAIL kollam_tdoa (not signed off): 28 passed; failed: routing, slack; not applicable: frozen, rebuilt, levels, faults
+
+Its figures agree with the run above (``jtag_tdo`` -1.1664 ns, the same 40
+bond-pad ports), and its record check found all 29 figures within their
+bounds of runs/signoff.csv. Every other check passed.
