@@ -494,9 +494,11 @@ of the specification, and each is listed with its reason.
    * - The three SRAM wrappers repeat the BIST stage's port map (about 25
        lines), the three SRAM models of the testbench repeat one shape, and
        the scan stitcher and the chain writer share about 25 lines of
-       chain walking.
-     - The RTL and the stitcher are frozen with the build. A change there
-       would rebuild the chip for no change in function.
+       chain walking. The clock-pin stage repeats the ECO's supply
+       connection of held cells (8 lines) and the Makefile's check loop.
+     - The RTL, the stitcher and the ECO's scripts are frozen with the
+       build. A change there would rebuild the chip for no change in
+       function.
      - ``duplicates`` on the tree
    * - The tree's hook buffers registers left on a clock trunk but finds
        them by their ``CLK`` pin, so it passes over the lockup latches.

@@ -88,7 +88,7 @@ register through the output pad::
 Routing is open on the tool row for the 40 bond-pad ports (signoff 1.6d).
 Every other check passed: lock, design, size, placement, structure,
 antenna, grid, bench (17 of 17), equiv, parasitics, crossings (16 of 16),
-electrical (37 of 37), corners, macros, coverage (98.5% lines, 96.9%
+electrical (37 of 37), corners, macros, coverage (98.5% lines, 96.8%
 branches), exceptions, constrained, clocks (32 of 32), sdc, power
 (143.30 mW in the BIST window at the fast corner), ir (``VDD`` 8.26 mV,
 0.626%; ``VSS`` 7.46 mV, 0.565%; at most 1.6%), gatesim (24 of 24), mutants
@@ -150,3 +150,52 @@ may be open, so the two pending items fail there, and it ended::
 Its figures agree with the run above (``jtag_tdo`` -1.1664 ns, the same 40
 bond-pad ports), and its record check found all 29 figures within their
 bounds of runs/signoff.csv. Every other check passed.
+
+Own checks
+----------
+
+``make signoff`` ran our own checks after the command, on r11's final
+layout, from 23:49 to 01:10, and the make target ended without an error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r11
+     - its failing case
+   * - check-floorplan
+     - pass: 51.97% at the start, 60.7% after scan and repair
+     - fails, 4 faults found
+   * - check-tm2
+     - pass: 248 TopMetal2 shapes, 0 spacing violations
+     - fails, 1 violation found
+   * - check-scan
+     - pass: 8 chains of 1,221 flops, 3 lockup latches, shifted through
+       every chain of the final netlist in 286 s
+     - fails on every broken chain
+   * - four-state, four-state-netlist
+     - pass: every pad output and enable known after reset, RTL and final
+       netlist
+     - fails, 1,252 unknown pad values
+   * - power
+     - pass: BIST 144.24 mW, ``VDD`` 8.34 mV, ``VSS`` 7.54 mV; tracked
+       blinks 116.90 mW, ``VDD`` 6.75 mV, ``VSS`` 5.53 mV (limit 1.6% of
+       1.32 V, 21.1 mV), 99.60% of the pins annotated
+     - fails at three times the BIST activity on both rails (``VDD``
+       25.02 mV, 1.895%; ``VSS`` 22.62 mV, 1.714%)
+   * - check-layers
+     - pass: 0 of 53,262 nets above Metal5
+     - fails, 1 of 2 nets
+   * - check-pinout
+     - pass: 64 pads, 0 differences from the pinout document
+     - fails, 1 difference
+   * - check-capture
+     - pass: 2,475 tester cycles with 18 captures, 9,222 strobed bits, 0
+       mismatches with SDF at both corners, 638 s
+     - fails, 8 mismatches
+
+Our BIST power is 0.66% above sign-off's 143.30 mW, as on r9 (listed in
+the design review, Known weaknesses). Before the run, ``make views``,
+``make read-views`` and ``make read-views-case`` were run on the same
+database (run record "Hand-off views"), and ``make pinout`` wrote a pinout
+equal to r9's.
