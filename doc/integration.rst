@@ -41,7 +41,7 @@ The pads are spread over the four sides as the interface, Pins, lists. Every
 core supply pad must be bonded, because the static drop in the Kollam-TDOA
 peak power and IR drop report assumes all twelve.
 
-.. list-table:: Core supply current at the fast corner in all-macro BIST, run r9
+.. list-table:: Core supply current at the fast corner in all-macro BIST, run r11
    :header-rows: 1
    :widths: 40 30 30
 
@@ -52,16 +52,17 @@ peak power and IR drop report assumes all twelve.
      - 109.0
      - 109.0
    * - busiest pad (west side)
-     - 32.7
-     - 36.5
+     - 32.6
+     - 36.4
    * - upper east pad
-     - 31.5
-     - 30.2
+     - 31.6
+     - 30.3
 
 All-macro BIST is the larger of the two peak cases, and the report gives the
 current of every pad in both. These figures are estimates, because the SRAM
-power model is abstract. They come from our own analysis of r9, at
-144.18 mW in the BIST window, where sign-off's power check reads 143.24 mW.
+power model is abstract. They come from our own analysis of run r11, the
+release build of commit 07e7936, at 144.24 mW in the BIST window, where
+sign-off's power check reads 143.30 mW.
 The current of the pad ring was not analysed.
 
 
@@ -194,16 +195,16 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r9 it takes 5.95 ns at the slow corner with a
-1.5 ns TCK edge (sign-off's -1.147 ns against the 4.8 ns budget), and
-6.15 ns with sign-off's 0.2 ns clock uncertainty. Of that, the ``jtag_tck``
-input pad takes 1.77 ns and the ``jtag_tdo`` pad 3.43 ns. The TCK period
+which fits 20 MHz, but in run r11 it takes 5.97 ns at the slow corner with a
+1.5 ns TCK edge (sign-off's -1.166 ns against the 4.8 ns budget), and
+6.17 ns with sign-off's 0.2 ns clock uncertainty. Of that, the ``jtag_tck``
+input pad takes 1.78 ns and the ``jtag_tdo`` pad 3.43 ns. The TCK period
 must therefore be at least ten times that::
 
-   T_tck >= 10 * (6.15 ns + 0.18 ns/pF * (C - 3 pF))
+   T_tck >= 10 * (6.17 ns + 0.18 ns/pF * (C - 3 pF))
 
-At 3 pF the period must be at least 61.5 ns, so TCK may run at most at
-16.2 MHz. At 10 pF it must be at least 74.1 ns, or 13.4 MHz.
+At 3 pF the period must be at least 61.7 ns, so TCK may run at most at
+16.2 MHz. At 10 pF it must be at least 74.3 ns, or 13.4 MHz.
 
 The radio outputs change only after a rising edge of ``fe_clk`` and are
 closed into 10 pF. A heavier radio load comes out of the radio's 13.0 ns in
@@ -334,7 +335,7 @@ arrive at least about::
 
 apart, where 3.6 is the number of samples per ``clk`` cycle at 140 MHz and
 the release takes 2,035 cycles as built (the specification, Size and
-LAG_COUNT), as the testbench's workload run in r9's sign-off also measured.
+LAG_COUNT), as the testbench's workload run in r11's sign-off also measured.
 With 64 preamble symbols that is 38,100 + 10,206 = 48,306 samples, about
 97 us. A blink whose start comes while another anchor's blink
 holds the buffer starts late and counts as a miss. Cold blinks need their
@@ -439,10 +440,9 @@ Hand-off views
 ==============
 
 The chip is handed over as a whole die with its pad ring, seal ring and fill.
-The views come from the final routed database. They were last written from
-run r9 and read back with the tool that consumes each of them (run record
-"Hand-off views", Views from r9). They must be written again from the build
-that is handed over.
+The views come from the final routed database. They were written from run
+r11, the release build, and read back with the tool that consumes each of
+them (run record "Hand-off views", Views from r11).
 
 .. list-table::
    :header-rows: 1
@@ -477,13 +477,14 @@ that is handed over.
 Open items
 ==========
 
-The latest full build, run r9 (commit c11223d, RTL of 39c6efc), is not
+The release build, run r11 (commit 07e7936, RTL of 39c6efc), is not
 signed off. Its sign-off run found setup met on every path but ``jtag_tdo``,
-hold met in every mode at both corners (worst 0.016 ns at the fast corner),
-every pin within its slew limit, no antenna violation, DRC and LVS clean and
-every supply pin connected. Three items are left:
+hold met in every mode at both corners (worst 0.028 ns at the fast corner),
+every pin within its slew, capacitance and fanout limits, every clock pin
+within 150 ps at the typical corner, no antenna violation, DRC and LVS clean
+and every supply pin connected. Two items are left:
 
-.. list-table:: Open items, run r9 (slow corner)
+.. list-table:: Open items, run r11 (slow corner)
    :header-rows: 1
    :widths: 26 30 44
 
@@ -491,30 +492,26 @@ every supply pin connected. Three items are left:
      - figure
      - what it means outside the chip
    * - ``jtag_tdo``, pending
-     - -1.147 ns in func and bist
+     - -1.166 ns in func and bist
      - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
-   * - capacitance
-     - ``A_DOUT[2]`` of ``ctx_ram``, 65.38 fF against 64 fF, in every mode
-     - None at the pins. It is the one electrical miss of r9, and the
-       partial sign-off of r10 finds none.
    * - signal layers
      - 40 ports on TopMetal2
      - None. Sign-off's layer check counts the signal ports on their bond
        pads and is listed as a fault of the tool. Our own check
-       (``make check-layers``) finds no signal wire above Metal5 on r9, in
-       0 of 53,470 nets.
+       (``make check-layers``) finds no signal wire above Metal5 on r11, in
+       0 of 53,262 nets.
 
-The capacitance miss comes from the placement of the SRAM output registers.
-They are placed beside their pins before global placement, but on r9 the
-search walked one row for up to 1,900 um before it tried the next, and
-``ctx_ram``'s registers stood up to 523 um along the row from their pins.
-The repair then put a buffer on ``A_DOUT[2]`` halfway to its register, 217 um
-away. Commit 2eb2a10 searches eight rows at each step outward. On its
-build r10, a partial sign-off (electrical, slack, antenna and clocks) finds
-every pin within its slew, capacitance and fanout limits and ``jtag_tdo`` at
--1.143 ns (run record "Closure run r10"). DRC, LVS and the other checks
-were not run on r10, and a full sign-off of a clean build with the fix is
-still to be made.
+The capacitance miss of run r9 (``A_DOUT[2]`` of ``ctx_ram``, 65.38 fF
+against 64 fF) is gone. It came from the placement of the SRAM output
+registers, which are placed beside their pins before global placement. On r9
+the search walked one row for up to 1,900 um before it tried the next, and
+commit 2eb2a10 searches eight rows at each step outward. The first sign-off
+of the r11 layout also found one clock pin over its limit, the lockup latch
+``scan_lockup_0_0`` at 152.01 ps against 150 ps, because the clock tree had
+left it on an ``fe_clk`` trunk net. A stage after the ECO now gives such a
+pin a buffer of its own (the Kollam-TDOA design review, R34), and in the
+sign-off run above the slowest clock edge takes 40.5 ps at the typical
+corner.
 
 Two more things are open. The current and drop of the pad ring's ``IOVDD``
 and ``IOVSS`` are unknown (the Kollam-TDOA peak power and IR drop report, Not

@@ -17,12 +17,11 @@ chip is handed over as one level, so the whole 2% belongs to it. The drop in
 the bond wires and the package is not included, because the analysis feeds
 each rail at its bond pads.
 
-The figures are for run r9 (commit c11223d, RTL of 39c6efc), the latest
-full build. Our own power and IR run (``make power``) was made on r9 after
-the testbench fix of commit cc228f2 (run record "Closure run r9", Own
-checks), with the same netlist and sign-off's extracted parasitics.
-Sign-off's own figures for r9 are given beside ours, and every table names
-its run.
+The figures are for run r11, the release build of commit 07e7936 (RTL of
+39c6efc). Our own power and IR run (``make power``) is part of its
+``make signoff`` and follows sign-off on the same final netlist, with the
+parasitics that sign-off extracted. Sign-off's own figures for r11 are given
+beside ours, and every table names its run.
 
 
 Peak cases
@@ -34,8 +33,8 @@ netlist. Each run prints the window of its peak, and
 ``scripts/power_report.tcl`` then sets the activity on every net and computes
 the power with OpenSTA at the fast corner (1.32 V, -40 C), where sign-off
 judges the drop (the specification, Power grid), with the parasitics that
-sign-off extracted from the layout. On r9, 177,683 of the 178,489 pins
-(99.55%) are annotated from the simulation. Sign-off's power check on r9
+sign-off extracted from the layout. On r11, 177,447 of the 178,151 pins
+(99.60%) are annotated from the simulation. Sign-off's power check on r11
 annotates all of them from its own run of the BIST case.
 
 .. list-table:: Power at the fast corner
@@ -49,33 +48,33 @@ annotates all of them from its own run of the BIST case.
      - macros (mW)
      - pads (mW)
    * - back-to-back tracked blinks (``+test=workload``)
-     - r9, ``make power``
+     - r11, ``make power``
      - 1,353,463 to 2,144,317
      - 116.9
      - 95.0
      - 21.7
-     - 0.23
+     - 0.24
    * - all-macro BIST (``+test=bist``)
-     - r9, ``make power``
+     - r11, ``make power``
      - 7,578 to 25,178
      - 144.2
      - 88.4
      - 55.5
-     - 0.31
+     - 0.32
    * - all-macro BIST (``+test=bist``)
-     - r9, sign-off's power check
+     - r11, sign-off's power check
      - 7,578 to 25,178
-     - 143.2
-     - 87.3
+     - 143.3
+     - 87.4
      - 55.5
-     - 0.45
+     - 0.46
 
 BIST is the larger case by 23%, because March C- accesses all nine macros in
 every cycle, while the logic draws a little less than in the tracked blinks.
 The drop is therefore judged on BIST, and so are sign-off's own power and IR
-checks. Our BIST total on r9 is 0.94 mW above sign-off's 143.24 mW, with
+checks. Our BIST total on r11 is 0.95 mW above sign-off's 143.30 mW, with
 1.1 mW more in the cells and 0.14 mW less in the pads, while the macros
-agree. At 1.25 times the peak, the core draws 180.2 mW by our figure for r9
+agree. At 1.25 times the peak, the core draws 180.3 mW by our figure for r11
 and 179.1 mW by sign-off's.
 
 
@@ -133,10 +132,10 @@ sign-off's IR check.
 The current of each pad is the sum over the grid segments that leave its
 bond pad, which ``scripts/ir_drop_map.py`` reads from the current files of
 the IR analysis (``ir_VDD_fast_current.csv`` and ``ir_VSS_fast_current.csv``
-of each case). On r9 the core draws 109.0 mA in the BIST window and 88.4 mA
+of each case). On r11 the core draws 109.0 mA in the BIST window and 88.4 mA
 in the tracked blinks.
 
-.. list-table:: Core supply pads and their current at the fast corner, run r9
+.. list-table:: Core supply pads and their current at the fast corner, run r11
    :header-rows: 1
 
    * - pad
@@ -147,8 +146,8 @@ in the tracked blinks.
    * - ``u_pad_w_vdd0``
      - ``VDD``
      - (105, 1118)
-     - 32.7
-     - 26.9
+     - 32.6
+     - 26.8
    * - ``u_pad_s_vdd0``
      - ``VDD``
      - (905, 105)
@@ -162,7 +161,7 @@ in the tracked blinks.
    * - ``u_pad_n_vdd1``
      - ``VDD``
      - (862, 2343)
-     - 5.0
+     - 5.1
      - 3.7
    * - ``u_pad_e_vdd0``
      - ``VDD``
@@ -172,17 +171,17 @@ in the tracked blinks.
    * - ``u_pad_e_vdd1``
      - ``VDD``
      - (2343, 1103)
-     - 31.5
-     - 26.1
+     - 31.6
+     - 26.2
    * - ``u_pad_w_vss0``
      - ``VSS``
      - (105, 1011)
-     - 36.5
-     - 30.1
+     - 36.4
+     - 30.0
    * - ``u_pad_s_vss0``
      - ``VSS``
      - (1011, 105)
-     - 4.2
+     - 4.1
      - 3.9
    * - ``u_pad_n_vss0``
      - ``VSS``
@@ -192,22 +191,22 @@ in the tracked blinks.
    * - ``u_pad_n_vss1``
      - ``VSS``
      - (1586, 2343)
-     - 7.2
-     - 4.9
+     - 7.3
+     - 5.0
    * - ``u_pad_e_vss0``
      - ``VSS``
      - (2343, 501)
      - 17.7
-     - 16.7
+     - 16.6
    * - ``u_pad_e_vss1``
      - ``VSS``
      - (2343, 1224)
-     - 30.2
-     - 24.5
+     - 30.3
+     - 24.6
 
 The west pad and the upper east pad of each net carry more than half of the
-current, and the south pads and the second north pads 4 to 7 mA each. A
-bond wire of ``u_pad_w_vss0`` therefore carries 36.5 mA at the peak, or
+current, and the south pads and the second north pads 4.1 to 7.3 mA each. A
+bond wire of ``u_pad_w_vss0`` therefore carries 36.4 mA at the peak, or
 45.6 mA at 1.25 times the peak.
 
 
@@ -230,67 +229,68 @@ error when a rail is over 1.6%.
      - at 1.25 times the power (limit 2%)
      - worst cell (um)
    * - all-macro BIST
-     - r9, ours
+     - r11, ours
      - ``VDD``
-     - 8.42
-     - 0.638%
-     - 0.80%
-     - ``FILLER_363_1996`` (1324, 1739)
-   * - all-macro BIST
-     - r9, ours
-     - ``VSS``
-     - 7.02
-     - 0.532%
-     - 0.66%
-     - ``FILLER_417_2014`` (1332, 1947)
-   * - tracked blinks
-     - r9, ours
-     - ``VDD``
-     - 6.83
-     - 0.517%
-     - 0.65%
-     - ``clkbuf_7_6__f_clk_core_regs`` (982, 605)
-   * - tracked blinks
-     - r9, ours
-     - ``VSS``
-     - 5.73
-     - 0.434%
-     - 0.54%
-     - ``FILLER_221_2019`` (1335, 1206)
-   * - all-macro BIST
-     - r9, sign-off
-     - ``VDD``
-     - 8.35
+     - 8.34
      - 0.632%
      - 0.79%
-     - ``clkbuf_leaf_333_clk_core_regs`` (1329, 1738)
+     - ``FILLER_340_2293`` (1467, 1656)
    * - all-macro BIST
-     - r9, sign-off
+     - r11, ours
      - ``VSS``
-     - 6.97
-     - 0.528%
-     - 0.66%
-     - ``clkbuf_leaf_354_clk_core_regs`` (1329, 1947)
+     - 7.54
+     - 0.571%
+     - 0.71%
+     - ``place21617`` (1017, 1675)
+   * - tracked blinks
+     - r11, ours
+     - ``VDD``
+     - 6.75
+     - 0.512%
+     - 0.64%
+     - ``FILLER_254_1553`` (1111, 1331)
+   * - tracked blinks
+     - r11, ours
+     - ``VSS``
+     - 5.53
+     - 0.419%
+     - 0.52%
+     - ``FILLER_207_1982`` (1317, 1153)
+   * - all-macro BIST
+     - r11, sign-off
+     - ``VDD``
+     - 8.26
+     - 0.626%
+     - 0.78%
+     - ``clkbuf_leaf_322_clk_core_regs`` (1474, 1655)
+   * - all-macro BIST
+     - r11, sign-off
+     - ``VSS``
+     - 7.46
+     - 0.565%
+     - 0.71%
+     - ``place21617`` (1017, 1675)
 
-Our BIST run on r9 reports::
+Our BIST run on r11 reports::
 
-   power_ir: VDD drop 8.42 mV, 0.638% of 1.32 V (within 1.6%), worst at FILLER_363_1996 (1324, 1739)
-   power_ir: VSS drop 7.02 mV, 0.532% of 1.32 V (within 1.6%), worst at FILLER_417_2014 (1332, 1947)
+   power_ir: VDD drop 8.34 mV, 0.632% of 1.32 V (within 1.6%), worst at FILLER_340_2293 (1467, 1656)
+   power_ir: VSS drop 7.54 mV, 0.571% of 1.32 V (within 1.6%), worst at place21617 (1017, 1675)
 
-The worst rail is ``VDD`` in BIST, at 0.80% for 1.25 times the peak, which
-leaves 1.20% of the 2%. Its worst point is on a Metal1 rail in the 226 um gap
-between ``cir_ram0`` and ``rpq_ram0``, 52 um west of ``rpq_ram0``. The worst
-``VSS`` point lies in the same channel, 44 um west of ``rpq_ram1``. Both
-rails are therefore at their worst beside the report queue's macros.
+The worst rail is ``VDD`` in BIST, at 0.79% for 1.25 times the peak, which
+leaves 1.21% of the 2%. Its worst point is in the row of logic between the
+accumulator macros and the CIR and report-queue stacks, 45 um below the pin
+edge of ``rpq_ram0``. The worst ``VSS`` point lies in the same row, 60 um
+below ``cir_ram0``. Both rails are therefore at their worst just under the
+upper macro stacks.
 
-Sign-off's IR check on r9 reads 8.35 mV (``VDD``) and 6.97 mV (``VSS``) for
-143.24 mW, within 0.07 mV of ours. Its worst points are two clock leaf
-buffers, each within 6 um of ours, and several cells tie with each of them.
+Sign-off's IR check on r11 reads 8.26 mV (``VDD``) and 7.46 mV (``VSS``) for
+143.30 mW, within 0.08 mV of ours. Its worst ``VDD`` point is a clock leaf
+buffer 7 um from ours, and its worst ``VSS`` point is the same cell as ours.
 
-.. figure:: ../runs/ir_drop_bist_r9.png
+.. figure:: ../runs/ir_drop_bist_r11.png
    :width: 90%
 
-   Static drop on both rails in the BIST window at the fast corner, run r9,
+   Static drop on both rails in the BIST window at the fast corner, run r11,
    with the kit's layer resistances. Each tile of 12 um shows the worst drop
    of the cells in it. The frame joins the bond pads, each labelled with its
    current, and the blank areas are the macros, which have no Metal1 rails.
@@ -298,16 +298,16 @@ buffers, each within 6 um of ours, and several cells tie with each of them.
 The picture is made by ``scripts/ir_drop_map.py`` from the voltage and
 current files that ``scripts/power_ir.tcl`` writes for the BIST case::
 
-   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r9.png
+   python3 scripts/ir_drop_map.py build/power/bist --png runs/ir_drop_bist_r11.png
 
 The check must fail on a bad input. ``make power-case`` runs it at three
-times the BIST activity (432.5 mW), and on r9 it stops::
+times the BIST activity (432.7 mW), and on r11 it stops::
 
-   power_ir: VDD drop 25.25 mV, 1.913% of 1.32 V (over 1.6%), worst at FILLER_363_1996 (1324, 1739)
-   power_ir: VSS drop 21.06 mV, 1.596% of 1.32 V (within 1.6%), worst at FILLER_417_2014 (1332, 1947)
+   power_ir: VDD drop 25.02 mV, 1.895% of 1.32 V (over 1.6%), worst at FILLER_340_2293 (1467, 1656)
+   power_ir: VSS drop 22.62 mV, 1.714% of 1.32 V (over 1.6%), worst at place21618 (1015, 1675)
    [ERROR FLW-0962] static IR drop over 1.6% on a core supply
 
-Here only ``VDD`` goes over the limit, and ``VSS`` stays just under it.
+Both rails go over the limit here.
 
 
 Estimates
@@ -319,7 +319,7 @@ the fast figures are characterized at -55 C rather than the cells' -40 C.
 Each corner gives only one energy per clock edge for each combination of the
 port enables and a single leakage figure, with no dependence on data, slew or
 load. The macro figures above (55.5 mW in BIST and 21.7 mW in the tracked
-blinks on r9) are therefore estimates, and so are the totals, pad
+blinks on r11) are therefore estimates, and so are the totals, pad
 currents and drops that contain them, sign-off's included. This weighs most
 on the BIST figures, where the macros draw 38% of the power.
 

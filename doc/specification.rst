@@ -51,11 +51,11 @@ path and interpolates it to 1/256 of a sample. The tracker then updates the
 anchor's context, writes its CIR window and queues a 64-bit report for the
 host.
 
-As an example, take a tracked anchor on the chip as built, with
-``LAG_COUNT`` at 4. The lag array runs 16 passes of 127 rows after the SFD
-decision, and the buffer is free 2,035 cycles (14.5 us) after it, as the
-workload run in r9's sign-off measured. Scaled to 8 accumulators that is
-1,018 cycles, well inside the 1,400 allowed.
+As an example, take a tracked anchor on the chip as built, with ``LAG_COUNT``
+at 4. The lag array runs 16 passes of 127 rows after the SFD decision, and the
+buffer is free 2,035 cycles (14.5 us) after it, as the workload run measured
+in the sign-off of the release build (run r11, commit 07e7936). Scaled to 8
+accumulators that is 1,018 cycles, well inside the 1,400 allowed.
 
 
 Clocks and modes
@@ -725,7 +725,7 @@ leaves free, so no step above ever waits for the host. The host cannot ask
 often either. At the fastest SCK of 8.75 MHz a bit lasts 16 core cycles, so a
 burst of ``CIR_DATA`` or ``CTX_DATA`` reads asks for one word every 512
 cycles, and a maximal burst lands at most five requests in one update. In
-the testbench's ``update_load`` case in r9's sign-off, with read bursts at
+the testbench's ``update_load`` case in r11's sign-off, with read bursts at
 the fastest SCK through every update, each report raised ``spi_irq`` 2,285
 to 2,288 cycles after the ``fe_clk`` edge that captured the last SFD sample.
 That count starts a few cycles before the decision, and it stays within the
@@ -1213,9 +1213,9 @@ fall arc (0.68 to 0.89 ns with a fast edge), one inverter, clock-to-output
 3.15 ns) take about 4.6 ns, or 4.85 ns with the 5% derate. We use the 16 mA
 pad because the pad Liberty shows it faster than the 30 mA one at 3 pF
 (about 3.15 against 3.37 ns at the slow corner). This is the tightest path
-in the chip. On r9's routed layout it misses by 1.147 ns (run record
-"Closure run r9"), because the clock pad's fall arc at the 1.5 ns TCK edge
-takes 1.77 ns there and the output pad 3.43 ns into 3.25 pF. The run record
+in the chip. On r11's routed layout it misses by 1.166 ns (run record
+"Release run r11"), because the clock pad's fall arc at the 1.5 ns TCK edge
+takes 1.78 ns there and the output pad 3.43 ns into 3.25 pF. The run record
 "jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,
 clock path or enable path closes it. ``jtag_tms`` and ``jtag_tdi`` have
 50 - 20 - 0.2 = 29.8 ns.
@@ -1235,7 +1235,7 @@ output 8.0 ns before the next rising edge, so inputs have an input delay of
 ``clk``. The 4.0 ns minimum is longer than the core clock's insertion delay
 (2.86 ns at the slow corner on the first clock tree, run cts1), so no input
 changes inside a register's hold window and the scan inputs need no hold
-delay. Shift hold is met at both corners in r9's sign-off. An input then
+delay. Shift hold is met at both corners in r11's sign-off. An input then
 leaves 32 ns to the first scan cell, and an output launched on a rising edge
 has 32 ns to its pin. ``jtag_tdo`` is launched on the falling edge and has 12 ns for its
 4.85 ns path.
@@ -1323,7 +1323,7 @@ The limits at 12 are rounded down, because the figure scaled back to 8 must
 not pass 1,400 or 8,200. The cold search binds at every count. Sign-off
 scales the figures of the chip as built to 8: 2,035 * 4 / 8 = 1,018 of 1,400
 for the tracked release and 16,132 * 4 / 8 = 8,066 of 8,200 for the cold
-search, the figures of r9's sign-off. The testbench also runs the workload
+search, the figures of r11's sign-off. The testbench also runs the workload
 in extra configurations at 8 and 16, which define ``KOLLAM_LAG_COUNT``.
 
 

@@ -91,13 +91,14 @@ pins. Times count from the rising edge of the clock named.
 All pins are timed with a 0.3 to 1.5 ns edge at the pin and 3 pF on each
 output, except ``fe_gain`` and ``fe_rx_en``, which are timed into 10 pF.
 
-In run r9 ``jtag_tdo`` is valid 1.147 ns too late for the JTAG window at
-the slow corner. It changes 5.95 ns after the falling ``jtag_tck`` edge at
-the pin, with a 1.5 ns clock edge, where the window leaves 4.8 ns after the
-0.2 ns clock uncertainty. Until that is closed, the tester must run TCK at
-16 MHz or less, where the last 40% of the period starts 6.25 ns after the
-falling edge, which covers the 5.95 ns and the uncertainty. The limit for
-heavier loads is derived in the Kollam-TDOA integration notes, Board loads.
+In run r11, the release build of commit 07e7936, ``jtag_tdo`` is valid
+1.166 ns too late for the JTAG window at the slow corner. It changes 5.97 ns
+after the falling ``jtag_tck`` edge at the pin, with a 1.5 ns clock edge,
+where the window leaves 4.8 ns after the 0.2 ns clock uncertainty. Until that
+is closed, the tester must run TCK at 16 MHz or less, where the last 40% of
+the period starts 6.25 ns after the falling edge, which covers the 5.97 ns and
+the uncertainty. The limit for heavier loads is derived in the Kollam-TDOA
+integration notes, Board loads.
 
 The three clocks are asynchronous in capture, as in functional mode, and the
 constraints time no path from one clock to another with a hold check. A
@@ -112,10 +113,10 @@ Each chain runs from its scan-in pin through the flip-flops in placement
 order to a multiplexer on ``test_mode`` ahead of its scan-out pin. The
 chains are balanced within one flip-flop, so a load or unload takes as many
 shift cycles as the longest chain, and the shorter chains take their first
-bits as padding. In run r9 every chain holds 1,221 flip-flops, so a load
+bits as padding. In run r11 every chain holds 1,221 flip-flops, so a load
 takes 1,221 shift cycles, 48.8 us at 25 MHz.
 
-.. list-table:: Scan chains, run r9
+.. list-table:: Scan chains, run r11
    :header-rows: 1
    :widths: 7 13 13 9 9 49
 
@@ -197,7 +198,7 @@ not counted in the chain's length and adds no shift cycle. In capture, its
 value is that of the last flip-flop after the capture's falling edge.
 
 The order of every cell is in ``scan_chains.txt``, written from the final
-database of run r9 and handed over with this description. The chain writer
+database of run r11 and handed over with this description. The chain writer
 (``scripts/write_chains.tcl``) traces each chain back from its scan-out pin,
 so the file shows the chains as built. A line gives the chain, the flip-flop's
 position counted from the scan-in pin, the instance, its clock and edge, the
@@ -205,9 +206,13 @@ cell and its place in microns. A lockup latch has no position and names the
 clock that opens it and its open phase. For example::
 
    # chain position instance clock edge kind cell x_um y_um
-   0 572 u_core.u_gain_control.fe_gain[0]$_DFFE_PN0P_ fe_clk rise flop sg13g2_sdfrbpq_2 380.16 1907.01
-   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 383.52 1113.21
-   0 573 u_core.u_first_path.store[1][121]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 392.40 387.45
+   0 572 u_core.u_fe_capture.rise_data[9]$_DFF_P_ fe_clk rise flop sg13g2_sdfrbpq_1 481.20 444.15
+   0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 434.40 413.91
+   0 573 u_core.u_first_path.store[1][393]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 376.08 379.89
+
+The latch in this example takes its clock through a buffer of its own
+(``clk_pin_buf_0``), because the clock tree left it on an ``fe_clk`` trunk
+net, where its clock edge was too slow.
 
 The nine macros are not on the chains. BIST covers them.
 
@@ -334,7 +339,7 @@ steps (the specification, Memory BIST) add about 20 cycles, so a run
 takes about 2,580 ``clk`` cycles (18.4 us) once the start has reached the
 core. Busy reads 1 from the Update-DR on, and done reaches the status two or
 three ``jtag_tck`` cycles after the run ends, through the synchronizer. In
-the testbench's BIST run in r9's sign-off, the status scans (one every
+the testbench's BIST run in r11's sign-off, the status scans (one every
 400 ns) saw busy from 7,578 ns to 25,178 ns. The scans start only once
 ``MBIST_STATUS`` is loaded after the start, so the first and last scans that
 show busy lie inside the busy span, and the 17.6 us between them is shorter
@@ -361,17 +366,17 @@ but not timing, which is left to shift-mode timing at both corners.
 
 The check is also run on the final netlist with chains broken on purpose (an
 open scan input, a flip-flop without scan enable, a chain two flip-flops
-short, a falling-edge flip-flop inside a rising segment, a lockup latch of
-the wrong phase and a missing one) and must fail on each of them. On the
-final netlist of r9 (``make check-scan`` with the scripts of commit 54b5f9f)
-it passes through all eight chains and fails on each of the six broken
-cases. Lines from the passing run and from the case with the missing latch::
+short, a falling-edge flip-flop inside a rising segment, a lockup latch of the
+wrong phase and a missing one) and must fail on each of them. On the final
+netlist of r11 (``make check-scan`` in the ``make signoff`` of commit 07e7936)
+it passes through all eight chains and fails on each of the six broken cases.
+Lines from the passing run and from the case with the missing latch::
 
    0     fe_data[0]  fe_gain[0]    1221        1  20 fe_clk fall, 553 fe_clk rise, 648 clk rise
    7     fe_data[7]  jtag_tdo      1221        2  1 tck fall, 1101 clk rise, 119 tck rise
-   scan_shift_sim: PASS in 292 s
-   FAIL  chain 7: 0 lockup latches from clk to tck ahead of u_core.u_jtag_tap.dr_shift[36]$_DFFE_PN0P_
-   scan_shift_sim: FAIL on every broken chain, as it must, in 271 s
+   scan_shift_sim: PASS in 286 s
+   FAIL  chain 7: 0 lockup latches from clk to tck ahead of u_core.u_jtag_tap.dr_shift[16]$_DFFE_PN0P_
+   scan_shift_sim: FAIL on every broken chain, as it must, in 307 s
 
 Scan capture simulation
 -----------------------
@@ -407,9 +412,8 @@ pattern runs as follows:
 The inputs must not change while a capture pulse is high. The ``fall_data``
 register of the front-end capture takes ``fe_data`` at the falling edge of
 ``fe_clk``, 10.016 ns after the rising one, and with the multicycles in place
-no timing check covers an input that changes between the two edges. At the
-slow corner a change 8 ns after the rising edge already reaches
-``fall_data[14]`` ahead of the falling one. A ``clk`` pulse is over
+no timing check covers an input that changes between the two edges. A
+``clk`` pulse is over
 (3.571 ns) before the earliest input change.
 
 At the slow corner the inputs change 8.0 ns after the start of their cycle
@@ -439,10 +443,10 @@ violation shows only where it changes a captured value. ``rst_n`` and
 The check must also fail when the inputs change at the ``clk`` capture edge
 itself, at the fast corner (``tests/cases/capture_broken.txt``,
 ``make check-capture-case``). Each run plays 2,475 tester cycles with 18
-captures and, on r9, compares 9,102 strobed bits, of which 8,929 are
+captures and, on r11, compares 9,222 strobed bits, of which 9,069 are
 captured flip-flops.
 
-.. list-table:: Scan capture simulation on the final netlist, run r9
+.. list-table:: Scan capture simulation on the final netlist, run r11
    :header-rows: 1
    :widths: 26 16 14 16 14 14
 
@@ -455,31 +459,30 @@ captured flip-flops.
    * - slow
      - 8.0 ns
      - 32 ns
-     - 8,929
-     - 839
+     - 9,069
+     - 699
      - 0
    * - fast
      - 4.0 ns
      - 40 ns
-     - 8,929
-     - 839
+     - 9,069
+     - 699
      - 0
    * - fast, failing case
      - 0 ns after ``clk``
      - 40 ns
-     - 8,929
-     - 839
-     - 17
+     - 9,069
+     - 699
+     - 8
 
-The 17 mismatches of the failing case are all in the SPI slave, which takes
-the new input at the edge. They are both stages of the ``spi_sck`` and
-``spi_mosi`` synchronizers, the second stage of the ``spi_cs_n`` one, and
-twelve registers behind them (``sck_last``, ``cs_active_last``,
-``frame_active``, ``miso_enable``, ``bit_count[0]`` and ``rx_shift[6:0]``).
-The 839 unknown flip-flops depend on an SRAM output. On r9
-(``make check-capture`` with the scripts of commit 54b5f9f) the check took
-605 s, with 157 s for the zero-delay reference and the slow and fast runs
-(380 s and 352 s) side by side, and the failing case 397 s.
+The 8 mismatches of the failing case are all in the SPI slave, which takes
+the new input at the edge. They are both stages of the ``spi_sck``,
+``spi_cs_n`` and ``spi_mosi`` synchronizers and two registers behind them
+(``sck_last`` and ``cs_active_last``). The 699 unknown flip-flops depend on
+an SRAM output. On r11 (``make check-capture`` in the ``make signoff`` of
+commit 07e7936) the check took 638 s, with 162 s for the zero-delay reference
+and the slow and fast runs (414 s and 386 s) side by side, and the failing
+case 493 s.
 
 BIST through the TAP
 --------------------
@@ -575,10 +578,10 @@ V = 1:
      - 23
      - stuck at 1
 
-In r9's sign-off the ``+test=tap +sram_fault=each`` run ended at 263 us of
-simulated time, after 0.3 s on the RTL and 6 to 10 s on the final netlist.
+In r11's sign-off the ``+test=tap +sram_fault=each`` run ended at 263 us of
+simulated time, after 0.5 s on the RTL and 7 to 9.5 s on the final netlist.
 
-.. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r9
+.. list-table:: BIST through the TAP in sign-off's gate-level simulation, run r11
    :header-rows: 1
    :widths: 40 30 30
 
@@ -594,5 +597,5 @@ simulated time, after 0.3 s on the RTL and 6 to 10 s on the final netlist.
 
 In every ``+sram_fault=each`` run the nine faults of the table above were
 placed in turn, and each BIST run found its own macro alone failing, at the
-fault's word. Sign-off's gate-level check passed on r9 (24 of 24 items,
+fault's word. Sign-off's gate-level check passed on r11 (24 of 24 items,
 the twelve testbench runs on each of the two netlists).
