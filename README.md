@@ -61,8 +61,8 @@ name another run keep its figures.
 Version 1.0 is the tag `v1.0` on main. Its design and flow are those of
 commit 07e7936, from which the layout r11 was built and signed off (run
 record "Release run r11"). The commits after 07e7936 up to the tag change
-only documents, run records and the pending list's wording. The chip is **not signed off**: the full sign-off
-of r11 ended
+only documents, run records and the pending list's wording. The chip is
+**not signed off**: the full sign-off of r11 ended
 
     SIGNOFF OPEN kollam_tdoa (not signed off): 27 passed; open: routing, slack; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -88,8 +88,10 @@ routing, the ECO and the GDS. Its sign-off found one lockup latch on a
 clock trunk (152.01 ps against 150 ps), so it was stopped, the clock-pin
 stage went in (commit 07e7936), and `make signoff` at that commit kept the
 routed ECO database, added the stage, and built the final stage, the GDS
-and the sign-off recorded here. Only documents and run records differ
-between 07e7936 and the tag.
+and the sign-off recorded here. Each stage kept was one whose inputs'
+content matched, but an uninterrupted `make signoff` of the tag from an
+empty build folder, which would show that r11 is repeated exactly, has
+not been run yet.
 
 ## Tools
 
