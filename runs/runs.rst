@@ -239,3 +239,13 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; sign-off DRC clean; no antenna net; every pin within its electrical limits; SIGNOFF OPEN
      - 51.97% at the start, 60.7% after placement
      - r11.rst
+   * - r12
+     - 39c6efc, flow 07e7936 (tag v1.0, 1543628)
+     - synthesis to fill in one uninterrupted ``make signoff`` from an empty build folder; full sign-off
+     - sign-off: -1.166 (``jtag_tdo``), every other path met; as r11
+     - 0 without ``jtag_tdo``
+     - met in every mode at both corners (sign-off, worst 0.028)
+     - 0
+     - 0 router violations; sign-off DRC clean; SIGNOFF OPEN; final DEF, netlist and recorded figures identical to r11's
+     - 51.97% at the start, 60.7% after placement
+     - r12.rst

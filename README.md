@@ -80,18 +80,23 @@ else, including the record check of all 29 figures:
 
     SIGNOFF FAIL kollam_tdoa (not signed off): 28 passed; failed: routing, slack; not applicable: frozen, rebuilt, levels, faults
 
-r11 was not one uninterrupted `make signoff` from an empty build folder.
-It started from an empty folder at commit cff4102 and was stopped in
-detailed routing by the end of a session. `make signoff` at commit 80f0ed0
-kept synthesis to the clock tree, whose input hashes matched, and built
-routing, the ECO and the GDS. Its sign-off found one lockup latch on a
-clock trunk (152.01 ps against 150 ps), so it was stopped, the clock-pin
+r11 itself was not one uninterrupted `make signoff` from an empty build
+folder. It started from an empty folder at commit cff4102 and was stopped
+in detailed routing by the end of a session. `make signoff` at commit
+80f0ed0 kept synthesis to the clock tree, whose input hashes matched, and
+built routing, the ECO and the GDS. Its sign-off found one lockup latch on
+a clock trunk (152.01 ps against 150 ps), so it was stopped, the clock-pin
 stage went in (commit 07e7936), and `make signoff` at that commit kept the
 routed ECO database, added the stage, and built the final stage, the GDS
-and the sign-off recorded here. Each stage kept was one whose inputs'
-content matched, but an uninterrupted `make signoff` of the tag from an
-empty build folder, which would show that r11 is repeated exactly, has
-not been run yet.
+and the sign-off recorded here.
+
+Run r12 (run record "Release confirmation run r12") is one uninterrupted
+`make signoff` of the tag in a fresh clone with an empty build folder: the
+GDS after 3 h 37 min and the sign-off after 5 h 15 min. It repeats r11
+exactly. Every stage log gives the same figures, the final DEF and netlist
+are identical, and the sign-off ended with the same verdict, the same
+text in every item but folder names, and the same recorded figures. Its own checks
+were still running when this was written.
 
 ## Tools
 
