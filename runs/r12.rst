@@ -36,12 +36,14 @@ Build
    * - sign-off (twelve cores)
      - 06:54 (DRC 98 minutes)
    * - own checks
-     - running at 07:05
+     - 08:04
 
 Every stage gave the same figures as on r11. The flow's lines on channel
 diodes, slow edges, ECO buffers, changed nets and clock pins are the same,
-and a comparison of every stage log's ``FLW``, violation and wire-length
-lines with r11's found no difference::
+and a comparison of the ``FLW``, ``GPL``, ``CTS``, ``RSZ``, ``DPL``,
+``GRT``, ``DRT``, ``ANT``, ``PDN`` and ``PPL`` messages, violation counts
+and wire lengths of all 37 stage logs with r11's, run times left out,
+found no difference::
 
    [INFO FLW-0924] 744 channel diodes for 3 channels: 744 reserved, 0 added, 0 unused reserved removed
    [INFO FLW-0926] 252 nets with slow edges on the global routes repaired, 111 cells added
@@ -71,6 +73,37 @@ in runs/signoff.csv are identical to r11's, so the file is unchanged.
 Own checks
 ----------
 
-``make signoff`` went on with our own checks at 06:54. They were still
-running when this record was written, and their results are not yet
-part of it.
+``make signoff`` went on with our own checks from 06:54 to 08:04, and the
+make target ended without an error. Every check passed and every failing
+case failed on its planted fault. With folder names and run times taken
+out, their 460 lines of output equal r11's line for line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r12, as on r11
+   * - check-floorplan
+     - pass: 51.97% at the start, 60.7% after scan and repair; its case
+       fails on 4 faults
+   * - check-tm2
+     - pass: 248 TopMetal2 shapes, 0 spacing violations; its case fails
+       on 1
+   * - check-scan
+     - pass: 8 chains of 1,221 flops, 3 lockup latches, shifted through
+       every chain of the final netlist in 298 s; its case fails on every
+       broken chain
+   * - four-state, four-state-netlist
+     - pass on the RTL and the final netlist; the case fails on 1,252
+       unknown pad values
+   * - power
+     - pass: BIST 144.243 mW, ``VDD`` 8.34 mV, ``VSS`` 7.54 mV; tracked
+       blinks 116.895 mW, ``VDD`` 6.75 mV, ``VSS`` 5.53 mV; its case fails
+       on both rails (``VDD`` 25.02 mV, ``VSS`` 22.62 mV)
+   * - check-layers
+     - pass: 0 of 53,262 nets above Metal5; its case fails on 1 of 2
+   * - check-pinout
+     - pass: 64 pads, 0 differences; its case fails on 1
+   * - check-capture
+     - pass: 2,475 tester cycles with 18 captures, SDF at both corners,
+       548 s; its case fails

@@ -26,8 +26,10 @@ Timing targets are at the slow corner (1.08 V, 125 C), and hold is also
 checked at the fast corner. Every figure marked r11 comes from the
 sign-off of r11 (`make signoff`, `--record`, twelve cores; run record
 "Release run r11", runs/signoff.csv) or, where the row says so, from our
-own checks that `make signoff` ran after it on the same layout. Rows that
-name another run keep its figures.
+own checks that `make signoff` ran after it on the same layout. Run r12,
+one uninterrupted `make signoff` of the tag `v1.0` from an empty build
+folder, gave every one of these figures again (run record "Release
+confirmation run r12"). Rows that name another run keep its figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -95,8 +97,10 @@ Run r12 (run record "Release confirmation run r12") is one uninterrupted
 GDS after 3 h 37 min and the sign-off after 5 h 15 min. It repeats r11
 exactly. Every stage log gives the same figures, the final DEF and netlist
 are identical, and the sign-off ended with the same verdict, the same
-text in every item but folder names, and the same recorded figures. Its own checks
-were still running when this was written.
+text in every item but folder names, and the same recorded figures. Its
+own checks then ran for 70 minutes, passed, each failing case failed on
+its fault, and their output equals r11's line for line but for folder
+names and run times. The make target ended without an error.
 
 ## Tools
 
