@@ -60,7 +60,7 @@ confirmation run r12"). Rows that name another run keep its figures.
 
 ## Release 1.0
 
-Version 1.0 is the tag `v1.0` on main. Its design and flow are those of
+Version 1.0 is the tag `v1.0` on main (commit 1543628). Its design and flow are those of
 commit 07e7936, from which the layout r11 was built and signed off (run
 record "Release run r11"). The commits after 07e7936 up to the tag change
 only documents, run records and the pending list's wording. The chip is
@@ -138,7 +138,8 @@ hand-off view back with the tool that consumes it.
 Version 1.0 is released as stated above and is not signed off: two
 pending items stay open, `jtag_tdo` (R1, R14) and the signal-layer count
 of the bond-pad ports (`tool:`). The closure work from r7 to r11 is told in
-the run records "Closure run r7" to "Release run r11" and in the design
+the run records "Closure run r7" to "Release run r11", and its repetition from
+an empty build folder in "Release confirmation run r12", and in the design
 review's findings R15 to R34. Known weaknesses that break no limit of the
 specification are listed in the design review, Known weaknesses.
 
