@@ -998,6 +998,175 @@ held data qualified by a synchronized toggle:
      - ``reset_sync``
 
 
+Power
+=====
+
+A tag spends most of its working time receiving tracked blinks, so the figure
+we reduce is the core power, cells and macros, in the tracked-blink window of
+the workload run (from ``peak_start_ns`` to ``peak_end_ns``, about 110,700
+cycles of back-to-back tracked blinks) at the typical corner (1.20 V, 25 C).
+``make power`` gives it at the typical and the fast corner with the same
+activity and script for every release, together with a breakdown by class,
+by unit and by macro. The drop limit is still judged on the larger peak case
+at the fast corner (see `Power grid`_).
+
+Where the power goes
+--------------------
+
+The run record "Power breakdown of 1.0" has the full tables. On release 1.0
+the window draws 92.9 mW at the typical corner on the clock-tree netlist with
+placement parasitics, 76.2 mW in cells and 16.6 mW in macros (117.2 mW at the
+fast corner, against 116.9 mW on the routed layout of r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - typical (mW)
+     - share
+   * - clock tree buffers, all ``sg13g2_buf_16``, and their dummy loads
+     - 38.1
+     - 41%
+   * - clock pins of flip-flops and latches
+     - 28.4
+     - 31%
+   * - rest of the flip-flops
+     - 5.3
+     - 6%
+   * - combinational logic
+     - 4.2
+     - 5%
+   * - macros
+     - 16.6
+     - 18%
+   * - pads and leakage
+     - 0.2
+     - 0%
+
+The clock network takes 72%. About 5,200 of the 9,100 flip-flops on ``clk``
+are clocked in every cycle, although most of them hold their value for
+thousands of cycles: the tracker's 1,399 flip-flops draw 16.0 mW of clock
+power and load a few cycles per blink, and 1,171 flip-flops in other units
+have an enable that is asserted in fewer than 1% of the cycles. A clocked
+flip-flop costs about 12 uW at 140 MHz, 5 uW in its clock pin and 7 uW in its
+share of the tree. The four accumulator macros take 4.15 mW each, and 12,084
+of their 88,420 reads per macro in the window are issued for rows that meet
+a zero code element and are not needed.
+
+Measures
+--------
+
+The target is at least 20% less core power in the window at the typical
+corner than 1.0, by the same script. The savings below are estimated from the
+breakdown. Only the leaf buffers below a gate stop with it, while the trunks
+and the dummy loads keep running, so a gated flip-flop saves its clock pin
+(about 5 uW) and its share of the leaf buffers (about 4.6 uW on 1.0's tree and
+about 2.1 uW with the smaller leaf buffers of P1). The figures of P2 to P5
+are given after P1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 10 35
+
+   * - 
+     - measure
+     - unit
+     - saving (mW)
+     - cost
+   * - P1
+     - Clock tree of smaller buffers: ``sg13g2_buf_4`` at the leaves, larger
+       cells only on the trunks, where the wire needs them.
+     - tree
+     - 16.6
+     - no cells; insertion delay and skew to be held (clock-pin slew 150 ps
+       at the typical corner)
+   * - P2
+     - Clock gates on the tracker's registers, by the states that load them:
+       the ALU operands, the context, arrival, time and filter registers, the
+       scan and candidate registers, the statistics and the memory data
+       registers.
+     - ``tracker``
+     - 8
+     - about 12 gates; the hold multiplexers go, so the area falls
+   * - P3
+     - Clock gates on banks whose enable is asserted in fewer than 1% of the
+       cycles: first-path peak, sums, products, thresholds and division; the
+       report queue's data and pointers; the host registers' write and fetch
+       words; the BIST controller; the derotator's blink registers; the
+       carrier divider; the search parameters.
+     - ``first_path``, ``report_queue``, ``host_regs``, ``mbist``,
+       ``derotator``, ``coh_accumulator``, ``lag_array``
+     - 8
+     - about 25 gates; area falls as for P2
+   * - P4
+     - Clock gate on the lag array's magnitude pipeline, open while results
+       shift out and while the last two are still in the pipeline
+       (``emitting``, ``m1_valid`` or ``m2_valid``).
+     - ``lag_array``
+     - 1.8
+     - one gate; the valid flags stay on the free clock
+   * - P5
+     - Clock gate on each SRAM wrapper's output register, open in the cycle
+       after a read reaches the macro's pins, functional or BIST: the enable
+       is one flip-flop on the macro's read enable, which BIST reaches
+       through its register stage.
+     - SRAM wrappers
+     - 1.8
+     - nine gates and nine flip-flops; each wrapper takes ``scan_en``
+   * - P6
+     - Accumulator reads in a search only for rows that meet a nonzero code
+       element in at least one quad. A zero element adds nothing whatever the
+       tap, so the results do not change.
+     - ``code_rotator``, ``coh_accumulator``
+     - 1.6
+     - a lookup of the code table on the row's index, one flip-flop; no gate
+
+Together about 38 mW, so the target holds without P2. Three further measures
+were judged and left for a later release, because the target is met without
+them and each gates a pipeline that also carries flags between its valid
+cycles: the coherent accumulator's and the derotator's stages by their valid
+flags (about 2.5 mW after P1), the FIFO's entries on ``fe_clk`` by their
+write (about 0.8 mW) and the gearbox's word registers (about 0.6 mW).
+
+OpenSTA takes a macro's read energy with the probability of ``MEN & REN &
+!WEN``, which it forms as the product of the pins' duties, although ``MEN``
+and ``REN`` are one net. It therefore reads each accumulator macro about
+1.7 mW low in the window, and would credit P6 with 2.4 mW. ``make power``
+gives the macros' power from their counted accesses as well (reads and
+writes per second times the Liberty's energy per access), and the target and
+the drop are judged on that figure.
+
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` instance, so an ``sg13g2_slgcp_1`` with
+``scan_en`` on SCE, and its registers stay on the scan chains. In shift every
+gate is open. In capture each gate follows its functional enable, which the
+chains load like any other register. These rules hold for every gate:
+
+- The enable comes from registers of the gate's own clock and from the
+  unit's inputs in that clock, never from another clock.
+- A register behind a gate keeps its asynchronous reset, and a synchronous
+  clear (``clear``, soft reset, ``search_start``, ``arm``, BIST hold) that
+  loads it is part of its enable.
+- A register without a reset is never read before its first load behind the
+  gate.
+- The gate is a clock-tree sink of its own clock, and the tree builder makes a
+  subtree below it, so the buffers below a gate are gated too. The placer puts
+  each gate near its registers, because its output net counts in placement.
+- A gate's clock arrives 0.8 to 1.7 ns ahead of its registers' on 1.0's tree,
+  and its enable loses that time and the gate's setup of about 0.5 ns. At the
+  slow corner that leaves about 3.9 ns after the launching register's
+  clock-to-output, so an enable is a decode of a few register bits, and a
+  data compare (such as a new peak against the old) stays in the register's
+  data path, not in its gate's enable. The enables are timed at the gate's
+  ``GATE`` pin like any register input.
+
+P5 and P6 add ten flip-flops to the 9,769 of 1.0, so the eight chains grow to
+1,222 or 1,223 and are written again from the new database. Every result of
+the testbench, the gate-level simulations, coverage and mutants must stay as
+on 1.0 or better.
+
 Floorplan
 =========
 
