@@ -11,6 +11,7 @@ module code_rotator #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   clear,
 
   // search control

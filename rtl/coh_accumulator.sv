@@ -10,6 +10,7 @@
 module coh_accumulator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear,
 
   // configuration

@@ -9,6 +9,7 @@
 module derotator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear,
 
   // sample groups from the gearbox

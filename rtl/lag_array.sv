@@ -98,6 +98,7 @@ module lag_array #(
   ) u_code_rotator (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (clear),
     .start        (search_start),
     .cold         (search_cold),

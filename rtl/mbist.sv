@@ -10,6 +10,7 @@
 module mbist (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         req_toggle,
   output logic         ack_toggle,

@@ -5,6 +5,7 @@
 module report_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_hold,
   input  logic        clear,
 
@@ -130,6 +131,7 @@ module report_queue (
   sram_2p_256x32 u_rpq_ram0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_ren     (a_ren),
     .a_addr    (a_addr),
     .a_dout    (low_dout),
@@ -147,6 +149,7 @@ module report_queue (
   sram_2p_256x32 u_rpq_ram1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .a_ren     (a_ren),
     .a_addr    (a_addr),
     .a_dout    (high_dout),

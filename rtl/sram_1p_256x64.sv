@@ -3,6 +3,7 @@
 module sram_1p_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        men,
   input  logic        wen,

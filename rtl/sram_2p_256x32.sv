@@ -3,6 +3,7 @@
 module sram_2p_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        a_ren,
   input  logic [7:0]  a_addr,

@@ -294,6 +294,7 @@ module tdoa_core (
   derotator u_derotator (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear        (rx_clear),
     .s_valid      (s_valid),
     .s_time       (s_time),
@@ -317,6 +318,7 @@ module tdoa_core (
   coh_accumulator u_coh_accumulator (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .clear               (rx_clear),
     .cfg_restart_symbols (cfg_restart_symbols),
     .cfg_sym_shift       (cfg_sym_shift),
@@ -357,6 +359,7 @@ module tdoa_core (
   sram_2p_256x32 u_acc_ram0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .a_ren     (acc_a_ren),
     .a_addr    (acc_a_addr),
     .a_dout    (acc_a_dout[31:0]),
@@ -374,6 +377,7 @@ module tdoa_core (
   sram_2p_256x32 u_acc_ram1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .a_ren     (acc_a_ren),
     .a_addr    (acc_a_addr),
     .a_dout    (acc_a_dout[63:32]),
@@ -391,6 +395,7 @@ module tdoa_core (
   sram_2p_256x32 u_acc_ram2 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .a_ren     (acc_a_ren),
     .a_addr    (acc_a_addr),
     .a_dout    (acc_a_dout[95:64]),
@@ -408,6 +413,7 @@ module tdoa_core (
   sram_2p_256x32 u_acc_ram3 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .a_ren     (acc_a_ren),
     .a_addr    (acc_a_addr),
     .a_dout    (acc_a_dout[127:96]),
@@ -476,6 +482,7 @@ module tdoa_core (
   tracker u_tracker (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .scan_en                (scan_en),
     .soft_reset             (soft_reset),
     .rx_enable              (cfg_rx_enable),
     .bist_hold              (bist_hold),
@@ -555,6 +562,7 @@ module tdoa_core (
   report_queue u_report_queue (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .bist_hold      (bist_hold),
     .clear          (bist_clear),
     .wr_en          (rpt_wr_en),
@@ -677,6 +685,7 @@ module tdoa_core (
   mbist u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .req_toggle   (bist_req_toggle),
     .ack_toggle   (bist_ack_toggle),
     .tracker_idle (tracker_idle),

@@ -8,6 +8,7 @@
 module tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        soft_reset,
   input  logic        rx_enable,
   input  logic        bist_hold,
@@ -1344,6 +1345,7 @@ module tracker (
   sram_1p_256x32 u_ctx_ram (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (ctx_men),
     .wen       (ctx_wen),
     .ren       (ctx_ren),
@@ -1361,6 +1363,7 @@ module tracker (
   sram_1p_256x64 u_cir_ram0 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (cir0_men),
     .wen       (cir0_wen),
     .ren       (cir0_ren),
@@ -1378,6 +1381,7 @@ module tracker (
   sram_1p_256x64 u_cir_ram1 (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .men       (cir1_men),
     .wen       (cir1_wen),
     .ren       (cir1_ren),
