@@ -3,8 +3,17 @@
 # Clock tree
 # Liberty's fanout limit of 8 holds on clock nets too
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 300
+# Leaves of up to eight sinks within 100 um need only sg13g2_buf_4, and dummy loads
+# cost power without better skew. CTS_ARGS replaces the settings above, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
+  -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_sinks.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SRAM_CLOCK_LEAD = 0.4
