@@ -59,7 +59,12 @@ module derotator (
   logic        pending_ready;
   logic [9:0]  pending_symbol;
   logic [23:0] pending_freq;
-  logic [23:0] pending_freq3;
+
+  logic        blink_clk;
+  logic        frequency_enable;
+  logic        frequency_clk;
+  logic        steer_load;
+  logic        steer_clk;
 
   logic        in_valid;
   logic        in_start;
@@ -157,38 +162,63 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arm) begin
-      t_start <= arm_t_start;
-      t_end <= arm_t_end;
-    end
+  // Blink window, loaded on arm
+  clock_gate u_blink_gate (
+    .clk_in  (clk),
+    .enable  (arm),
+    .scan_en (scan_en),
+    .clk_out (blink_clk)
+  );
+
+  always_ff @(posedge blink_clk) begin
+    t_start <= arm_t_start;
+    t_end <= arm_t_end;
   end
 
-  // Phase, frequency and group count
+  // Phase and group count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      freq <= '0;
-      freq3 <= '0;
       phase <= '0;
       row <= '0;
-      symbol <= '0;
     end else if (arm) begin
-      freq <= arm_freq;
-      freq3 <= arm_freq + {arm_freq[22:0], 1'b0};
       phase <= '0;
       row <= '0;
-      symbol <= '0;
     end else if (go) begin
       phase <= phase + {freq[21:0], 2'b00};
       if (symbol_end) begin
         row <= '0;
-        symbol <= symbol + 10'd1;
       end else begin
         row <= row + 7'd1;
       end
+    end
+  end
+
+  // Frequency and symbol count, loaded on arm and at the end of each symbol
+  assign frequency_enable = arm || symbol_end;
+
+  clock_gate u_frequency_gate (
+    .clk_in  (clk),
+    .enable  (frequency_enable),
+    .scan_en (scan_en),
+    .clk_out (frequency_clk)
+  );
+
+  // The symbol compare of apply_steer stays out of the gate's enable, which has less time
+  // than a register input.
+  always_ff @(posedge frequency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= '0;
+      freq3 <= '0;
+      symbol <= '0;
+    end else if (arm) begin
+      freq <= arm_freq;
+      freq3 <= arm_freq + {arm_freq[22:0], 1'b0};
+      symbol <= '0;
+    end else begin
+      symbol <= symbol + 10'd1;
       if (apply_steer) begin
         freq <= pending_freq;
-        freq3 <= pending_freq3;
+        freq3 <= pending_freq + {pending_freq[22:0], 1'b0};
       end
     end
   end
@@ -198,20 +228,12 @@ module derotator (
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_ready <= 1'b0;
-      pending_symbol <= '0;
-      pending_freq <= '0;
     end else if (clear || abort || arm) begin
       pending_valid <= 1'b0;
       pending_ready <= 1'b0;
     end else if (steer_valid) begin
       pending_valid <= 1'b1;
       pending_ready <= 1'b0;
-      pending_symbol <= steer_symbol;
-      if (steered_freq[24] != steered_freq[23]) begin
-        pending_freq <= steered_freq[24] ? 24'h800000 : 24'h7fffff;
-      end else begin
-        pending_freq <= steered_freq[23:0];
-      end
     end else if (apply_steer) begin
       pending_valid <= 1'b0;
       pending_ready <= 1'b0;
@@ -220,8 +242,28 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pending_freq3 <= pending_freq + {pending_freq[22:0], 1'b0};
+  // Steering value, loaded as pending_valid is set
+  assign steer_load = steer_valid && !clear && !abort && !arm;
+
+  clock_gate u_steer_gate (
+    .clk_in  (clk),
+    .enable  (steer_load),
+    .scan_en (scan_en),
+    .clk_out (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_symbol <= '0;
+      pending_freq <= '0;
+    end else begin
+      pending_symbol <= steer_symbol;
+      if (steered_freq[24] != steered_freq[23]) begin
+        pending_freq <= steered_freq[24] ? 24'h800000 : 24'h7fffff;
+      end else begin
+        pending_freq <= steered_freq[23:0];
+      end
+    end
   end
 
   // Input stage
