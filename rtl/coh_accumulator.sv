@@ -144,6 +144,8 @@ module coh_accumulator (
   logic        decide_miss;
   logic        decide_restart;
   logic        stop;
+  logic        symbol_enable;
+  logic        symbol_clk;
 
   // Carrier loop
   carrier_state_t carrier_state;
@@ -161,6 +163,12 @@ module coh_accumulator (
   logic [16:0] carrier_partial;
   logic [15:0] carrier_shifted;
   logic [15:0] carrier_difference;
+  logic        carrier_load;
+  logic        carrier_enable;
+  logic        carrier_load_clk;
+  logic        carrier_clk;
+  logic        carrier_done;
+  logic        steer_clk;
 
   // Combinational stage values
   logic [14:0] amplitude_next;
@@ -442,7 +450,17 @@ module coh_accumulator (
                         && history[4] == 2'b00 && history[5] == 2'b01
                         && history[6] == 2'b00 && history[7] == 2'b01;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Symbol history, clocked on a finished symbol and on the clears
+  assign symbol_enable = clear || abort || arm || symbol_done;
+
+  clock_gate u_symbol_gate (
+    .clk_in  (clk),
+    .enable  (symbol_enable),
+    .scan_en (scan_en),
+    .clk_out (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 8; k++) begin
         history[k] <= 2'b00;
@@ -459,7 +477,7 @@ module coh_accumulator (
       relative <= '0;
       done_symbol <= '0;
       preamble <= 1'b0;
-    end else if (symbol_done) begin
+    end else begin
       done_symbol <= done_symbol + 10'd1;
       preamble <= class_positive;
       if (decide_restart) begin
@@ -499,14 +517,19 @@ module coh_accumulator (
       sfd <= 1'b0;
       miss <= 1'b0;
       blink_end <= 1'b0;
-      s_sfd <= '0;
     end else begin
       sfd <= decide_sfd && !clear && !abort;
       miss <= decide_miss && !clear && !abort;
       blink_end <= stop && !clear && !abort;
-      if (decide_sfd) begin
-        s_sfd <= done_symbol;
-      end
+    end
+  end
+
+  // The SFD pattern compare stays in the data path, behind the symbol gate
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_sfd <= '0;
+    end else if (decide_sfd) begin
+      s_sfd <= done_symbol;
     end
   end
 
@@ -558,21 +581,35 @@ module coh_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Divider operands, loaded at the start
+  assign carrier_load = carrier_state == CARRIER_IDLE && carrier_start;
+
+  clock_gate u_carrier_load_gate (
+    .clk_in  (clk),
+    .enable  (carrier_load),
+    .scan_en (scan_en),
+    .clk_out (carrier_load_clk)
+  );
+
+  always_ff @(posedge carrier_load_clk) begin
+    carrier_symbol <= done_symbol;
+    carrier_negative <= metric_q[15];
+    carrier_multiplicand <= metric_q[15] ? -metric_q[14:0] : metric_q[14:0];
+    carrier_divisor <= metric_i[14:0];
+  end
+
+  // Divider working registers, clocked at the start and while it runs
+  assign carrier_enable = carrier_load || carrier_state == CARRIER_MULTIPLY || carrier_state == CARRIER_DIVIDE;
+
+  clock_gate u_carrier_gate (
+    .clk_in  (clk),
+    .enable  (carrier_enable),
+    .scan_en (scan_en),
+    .clk_out (carrier_clk)
+  );
+
+  always_ff @(posedge carrier_clk) begin
     case (carrier_state)
-      CARRIER_IDLE: begin
-        if (carrier_start) begin
-          carrier_symbol <= done_symbol;
-          carrier_negative <= metric_q[15];
-          carrier_multiplicand <= metric_q[15] ? -metric_q[14:0] : metric_q[14:0];
-          carrier_divisor <= metric_i[14:0];
-          carrier_high <= '0;
-          carrier_low <= cfg_carrier_gain;
-          carrier_remainder <= '0;
-          carrier_quotient <= '0;
-          carrier_overflow <= 1'b0;
-        end
-      end
       CARRIER_MULTIPLY: begin
         carrier_high <= carrier_partial[16:1];
         carrier_low <= {carrier_partial[0], carrier_low[15:1]};
@@ -584,16 +621,32 @@ module coh_accumulator (
         carrier_quotient <= {carrier_quotient[11:0], !carrier_difference[15]};
         carrier_overflow <= carrier_overflow || carrier_quotient[12];
       end
+      // The gate opens in no other state, so this is the start
       default: begin
+        carrier_high <= '0;
+        carrier_low <= cfg_carrier_gain;
+        carrier_remainder <= '0;
+        carrier_quotient <= '0;
+        carrier_overflow <= 1'b0;
       end
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Steering result
+  assign carrier_done = carrier_state == CARRIER_DONE;
+
+  clock_gate u_steer_gate (
+    .clk_in  (clk),
+    .enable  (carrier_done),
+    .scan_en (scan_en),
+    .clk_out (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_symbol <= '0;
       steer_delta <= '0;
-    end else if (carrier_state == CARRIER_DONE) begin
+    end else begin
       steer_symbol <= carrier_symbol;
       if (!carrier_negative) begin
         steer_delta <= carrier_overflow || carrier_quotient[12] ? 13'h0fff : carrier_quotient;
