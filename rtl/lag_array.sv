@@ -53,6 +53,7 @@ module lag_array #(
   logic [21:0]            sum_i [LAG_COUNT];
   logic [21:0]            sum_q [LAG_COUNT];
 
+  logic                   search_clk;
   logic                   cold;
   logic [8:0]             base;
   logic                   pass_done;
@@ -68,6 +69,9 @@ module lag_array #(
   logic [9:0]             wrapped_lag;
   logic [21:0]            head_i;
   logic [21:0]            head_q;
+
+  logic                   magnitude_enable;
+  logic                   magnitude_clk;
 
   logic                   m1_valid;
   logic                   m1_last;
@@ -143,11 +147,18 @@ module lag_array #(
   end
 
   // Search parameters
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_search_gate (
+    .clk_in  (clk),
+    .enable  (search_start),
+    .scan_en (scan_en),
+    .clk_out (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       cold <= 1'b0;
       base <= '0;
-    end else if (search_start) begin
+    end else begin
       cold <= search_cold;
       base <= search_base;
     end
@@ -206,6 +217,17 @@ module lag_array #(
   assign last_result = cold ? result_index == COLD_LAGS - 10'd1 : result_index == TRACKED_LAGS - 10'd1;
   assign wrapped_lag = {1'b0, base} + result_index;
 
+  // Magnitude pipeline data, clocked while results shift out and until the last two leave
+  // stages 1 and 2. The valid and last flags stay on the free clock.
+  assign magnitude_enable = emitting || m1_valid || m2_valid;
+
+  clock_gate u_magnitude_gate (
+    .clk_in  (clk),
+    .enable  (magnitude_enable),
+    .scan_en (scan_en),
+    .clk_out (magnitude_clk)
+  );
+
   // Magnitude stage 1: absolute values and tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,7 +239,7 @@ module lag_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     if (cold) begin
       m1_lag <= result_index[8:0];
     end else if (wrapped_lag >= COLD_LAGS) begin
@@ -243,7 +265,7 @@ module lag_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     m2_lag <= m1_lag;
     m2_index <= m1_index;
     m2_tap <= m1_tap;
@@ -269,7 +291,7 @@ module lag_array #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge magnitude_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_lag <= '0;
       res_index <= '0;
@@ -279,7 +301,7 @@ module lag_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge magnitude_clk) begin
     res_tap <= m2_tap;
     res_mag <= {1'b0, m2_big} + {2'b00, m2_half};
   end
