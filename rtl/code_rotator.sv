@@ -1,6 +1,7 @@
 // Row sequence and preamble code elements for the lag accumulators
 //
-// We read the frozen buffer one row a cycle, 127 rows a pass, passes back to back. Quad q of
+// We step through the frozen buffer one row a cycle, 127 rows a pass, passes back to back,
+// and read a row only where some quad meets a nonzero code element. Quad q of
 // the accumulators (lags L + 4q to L + 4q + 3 of a pass with base L) needs code element
 // C[(row - L/4 - q) mod 127]; each quad keeps that index and steps it with the row, and by
 // 1 - LAG_COUNT/4 at a pass boundary. Flags and code elements are delayed to line up with
@@ -19,8 +20,8 @@ module code_rotator #(
   input  logic                   cold,
   input  logic [6:0]             base_quarter,
 
-  // buffer reads
-  output logic                   rd_en,
+  // buffer reads, only for rows that meet a nonzero code element
+  output logic                   rd_needed,
   output logic [6:0]             rd_row,
 
   // row data next cycle, and whether it is a first row
@@ -45,11 +46,15 @@ module code_rotator #(
   localparam logic [126:0] CODE_NONZERO = 127'h7143040fea99dd2c6f6b648e17cae689;
   localparam logic [126:0] CODE_NEGATIVE = 127'h31410006880811080161640801406680;
 
+  logic        rd_en;
+  logic        rd_en_next;
   logic [6:0]  row;
   logic [7:0]  pass;
   logic [7:0]  last_pass;
   logic [6:0]  shift;
   logic [6:0]  index [QUADS];
+  logic [6:0]  index_next [QUADS];
+  logic        nonzero_next;
   logic [1:0]  code_read [QUADS];
   logic        read_last;
   logic        read_final;
@@ -77,28 +82,43 @@ module code_rotator #(
   assign shift = cold ? 7'd0 : base_quarter;
 
   // Row and pass counters
+  always_comb begin
+    if (clear) begin
+      rd_en_next = 1'b0;
+    end else if (start) begin
+      rd_en_next = 1'b1;
+    end else if (rd_en && row == LAST_ROW && pass == last_pass) begin
+      rd_en_next = 1'b0;
+    end else begin
+      rd_en_next = rd_en;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en <= 1'b0;
+    end else begin
+      rd_en <= rd_en_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       row <= '0;
       pass <= '0;
       last_pass <= '0;
-    end else if (clear) begin
-      rd_en <= 1'b0;
-    end else if (start) begin
-      rd_en <= 1'b1;
-      row <= '0;
-      pass <= '0;
-      last_pass <= cold ? 8'(COLD_PASSES - 1) : 8'(TRACKED_PASSES - 1);
-    end else if (rd_en) begin
-      if (row == LAST_ROW) begin
+    end else if (!clear) begin
+      if (start) begin
         row <= '0;
-        pass <= pass + 8'd1;
-        if (pass == last_pass) begin
-          rd_en <= 1'b0;
+        pass <= '0;
+        last_pass <= cold ? 8'(COLD_PASSES - 1) : 8'(TRACKED_PASSES - 1);
+      end else if (rd_en) begin
+        if (row == LAST_ROW) begin
+          row <= '0;
+          pass <= pass + 8'd1;
+        end else begin
+          row <= row + 7'd1;
         end
-      end else begin
-        row <= row + 7'd1;
       end
     end
   end
@@ -106,13 +126,38 @@ module code_rotator #(
   assign rd_row = row;
 
   // Code index of each quad
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int q = 0; q < QUADS; q++) begin
       if (start) begin
-        index[q] <= first_index(shift, 2'(q));
+        index_next[q] = first_index(shift, 2'(q));
       end else if (rd_en) begin
-        index[q] <= next_index(index[q], row == LAST_ROW);
+        index_next[q] = next_index(index[q], row == LAST_ROW);
+      end else begin
+        index_next[q] = index[q];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUADS; q++) begin
+      index[q] <= index_next[q];
+    end
+  end
+
+  // Read only rows with a nonzero element. A zero element adds nothing whatever the tap, so
+  // on a skipped row the data bus can keep the last row read.
+  always_comb begin
+    nonzero_next = 1'b0;
+    for (int q = 0; q < QUADS; q++) begin
+      nonzero_next = nonzero_next || CODE_NONZERO[index_next[q]];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_needed <= 1'b0;
+    end else begin
+      rd_needed <= rd_en_next && nonzero_next;
     end
   end
 

@@ -107,7 +107,7 @@ module lag_array #(
     .start        (search_start),
     .cold         (search_cold),
     .base_quarter (search_base[8:2]),
-    .rd_en        (rd_en),
+    .rd_needed    (rd_en),
     .rd_row       (rd_row),
     .next_valid   (next_valid),
     .next_first   (next_first),
