@@ -110,15 +110,32 @@ module first_path (
   logic [39:0] cold_product;
   logic [5:0]  window_start;
 
+  // Gated clocks of the working registers
+  logic        peak_clk;
+  logic        peak_enable;
+  logic        product_clk;
+  logic        product_enable;
+  logic        detect_clk;
+  logic        detect_enable;
+  logic        threshold_clk;
+  logic        threshold_enable;
+  logic        search_clk;
+  logic        search_enable;
+  logic        division_clk;
+  logic        division_enable;
+  logic        result_clk;
+  logic        result_enable;
+  logic        sequence_clk;
+  logic        sequence_enable;
+  logic        tap_step;
+
   // Control
+  assign tap_step = state == TAPS && tap_rd_index == tap_head + 5'd1 && tap_head != 5'd31;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       cold <= 1'b0;
-      step <= '0;
-      head_index <= '0;
-      found <= 1'b0;
-      align_count <= '0;
       tap_head <= '0;
       fp_done <= 1'b0;
     end else if (clear) begin
@@ -134,46 +151,26 @@ module first_path (
           COLLECT: begin
             if (search_done && cold) begin
               state <= COLD_PRODUCT;
-              step <= '0;
             end else if (search_done) begin
               state <= DETECT_PRODUCT;
-              step <= '0;
             end
           end
           DETECT_PRODUCT: begin
-            step <= step + 5'd1;
             if (step == 5'd8) begin
               state <= PATH_PRODUCT;
-              step <= '0;
             end
           end
           PATH_PRODUCT: begin
-            step <= step + 5'd1;
             if (step == 5'd8) begin
               state <= SEARCH;
-              head_index <= '0;
-              found <= 1'b0;
             end
           end
           SEARCH: begin
-            head_index <= head_index + 6'd1;
-            if (hit) begin
-              found <= 1'b1;
-            end
             if (head_index == 6'd63) begin
               state <= FINISH;
-              step <= '0;
             end
           end
           FINISH: begin
-            if (step != 5'd17) begin
-              step <= step + 5'd1;
-            end
-            if (step == 5'd0) begin
-              align_count <= window_start;
-            end else if (align_count != 6'd0) begin
-              align_count <= align_count - 6'd1;
-            end
             if (step == 5'd17 && align_count == 6'd0) begin
               state <= TAPS;
               tap_head <= '0;
@@ -181,14 +178,13 @@ module first_path (
             end
           end
           COLD_PRODUCT: begin
-            step <= step + 5'd1;
             if (step == 5'd8) begin
               state <= IDLE;
               fp_done <= 1'b1;
             end
           end
           TAPS: begin
-            if (rotate) begin
+            if (tap_step) begin
               tap_head <= tap_head + 5'd1;
             end
           end
@@ -199,8 +195,85 @@ module first_path (
     end
   end
 
+  // Step counters. Every gate in front of registers with a reset also runs during reset,
+  // so that the reset values are clocked in, because a simulator that starts with the
+  // reset already low sees no falling edge to act on.
+  assign sequence_enable = !rst_n
+                           || (!clear && !search_start
+                               && ((state == COLLECT && search_done)
+                                   || state == DETECT_PRODUCT
+                                   || state == PATH_PRODUCT
+                                   || state == SEARCH
+                                   || state == FINISH
+                                   || state == COLD_PRODUCT));
+
+  clock_gate u_sequence_gate (
+    .clk_in  (clk),
+    .enable  (sequence_enable),
+    .scan_en (scan_en),
+    .clk_out (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      head_index <= '0;
+      found <= 1'b0;
+      align_count <= '0;
+    end else begin
+      case (state)
+        COLLECT: begin
+          step <= '0;
+        end
+        DETECT_PRODUCT: begin
+          step <= step == 5'd8 ? 5'd0 : step + 5'd1;
+        end
+        PATH_PRODUCT: begin
+          step <= step + 5'd1;
+          if (step == 5'd8) begin
+            head_index <= '0;
+            found <= 1'b0;
+          end
+        end
+        SEARCH: begin
+          head_index <= head_index + 6'd1;
+          if (hit) begin
+            found <= 1'b1;
+          end
+          if (head_index == 6'd63) begin
+            step <= '0;
+          end
+        end
+        FINISH: begin
+          if (step != 5'd17) begin
+            step <= step + 5'd1;
+          end
+          if (step == 5'd0) begin
+            align_count <= window_start;
+          end else if (align_count != 6'd0) begin
+            align_count <= align_count - 6'd1;
+          end
+        end
+        COLD_PRODUCT: begin
+          step <= step + 5'd1;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
   // Running peak, noise sum and magnitude sum over the results
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign peak_enable = !rst_n || search_start || (state == COLLECT && res_valid);
+
+  clock_gate u_peak_gate (
+    .clk_in  (clk),
+    .enable  (peak_enable),
+    .scan_en (scan_en),
+    .clk_out (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       peak_mag <= '0;
       peak_index <= '0;
@@ -211,7 +284,7 @@ module first_path (
       peak_index <= '0;
       cold_peak_lag <= '0;
       mag_sum <= '0;
-    end else if (state == COLLECT && res_valid) begin
+    end else begin
       if (res_mag > peak_mag) begin
         peak_mag <= res_mag;
         peak_index <= res_index;
@@ -227,7 +300,7 @@ module first_path (
   assign store_fill = state == COLLECT && !cold && res_valid;
   assign rotate = state == SEARCH
                   || (state == FINISH && step != 5'd0 && align_count != 6'd0)
-                  || (state == TAPS && tap_rd_index == tap_head + 5'd1 && tap_head != 5'd31);
+                  || tap_step;
   assign store_enable = store_fill || rotate;
   assign head_mag = store[0][54:32];
   assign tap_data = store[0][31:0];
@@ -251,25 +324,55 @@ module first_path (
   assign product_partial = {1'b0, product_high} + (product_low[0] ? {1'b0, multiplicand} : 33'd0);
   assign cold_product = {product_high, product_low};
 
-  always_ff @(posedge clk) begin
+  // The product is loaded at the end of the collection and after the detection product.
+  // It is not read after step 8 of the other two products, so it may shift on there.
+  assign product_enable = (state == COLLECT && search_done)
+                          || state == DETECT_PRODUCT
+                          || state == PATH_PRODUCT
+                          || state == COLD_PRODUCT;
+
+  clock_gate u_product_gate (
+    .clk_in  (clk),
+    .enable  (product_enable),
+    .scan_en (scan_en),
+    .clk_out (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     if (state == COLLECT || (state == DETECT_PRODUCT && step == 5'd8)) begin
       product_high <= '0;
       product_low <= state == COLLECT ? (cold ? cfg_cold_mult : cfg_det_mult) : cfg_fp_mult;
-    end else if ((state == DETECT_PRODUCT || state == PATH_PRODUCT || state == COLD_PRODUCT) && step != 5'd8) begin
+    end else begin
       product_high <= product_partial[32:1];
       product_low <= {product_partial[0], product_low[7:1]};
     end
   end
 
   // Thresholds from the products
-  always_ff @(posedge clk) begin
-    if (state == DETECT_PRODUCT && step == 5'd8) begin
-      detect_threshold <= path_threshold;
-    end
-    if (state == PATH_PRODUCT && step == 5'd8) begin
-      search_threshold <= path_threshold > {6'd0, peak_threshold} ? path_threshold : {6'd0, peak_threshold};
-      search_low <= peak_index < 6'd40 ? (peak_index < 6'd16 ? peak_index : 6'd16) : peak_index - 6'd24;
-    end
+  assign detect_enable = state == DETECT_PRODUCT && step == 5'd8;
+  assign threshold_enable = state == PATH_PRODUCT && step == 5'd8;
+
+  clock_gate u_detect_gate (
+    .clk_in  (clk),
+    .enable  (detect_enable),
+    .scan_en (scan_en),
+    .clk_out (detect_clk)
+  );
+
+  clock_gate u_threshold_gate (
+    .clk_in  (clk),
+    .enable  (threshold_enable),
+    .scan_en (scan_en),
+    .clk_out (threshold_clk)
+  );
+
+  always_ff @(posedge detect_clk) begin
+    detect_threshold <= path_threshold;
+  end
+
+  always_ff @(posedge threshold_clk) begin
+    search_threshold <= path_threshold > {6'd0, peak_threshold} ? path_threshold : {6'd0, peak_threshold};
+    search_low <= peak_index < 6'd40 ? (peak_index < 6'd16 ? peak_index : 6'd16) : peak_index - 6'd24;
   end
 
   assign path_threshold = {product_high[22:0], product_low[7:2]};
@@ -279,17 +382,24 @@ module first_path (
   assign hit = !found && head_index >= search_low
                && ({6'd0, head_mag} >= search_threshold || head_index == peak_index);
 
-  always_ff @(posedge clk) begin
-    if (state == SEARCH) begin
-      previous_mag <= head_mag;
-      if (hit) begin
-        first <= head_index;
-        mag_before <= head_index == 6'd0 ? head_mag : previous_mag;
-        mag_first <= head_mag;
-        mag_after <= head_mag;
-      end else if (found && head_index == first + 6'd1) begin
-        mag_after <= head_mag;
-      end
+  assign search_enable = state == SEARCH;
+
+  clock_gate u_search_gate (
+    .clk_in  (clk),
+    .enable  (search_enable),
+    .scan_en (scan_en),
+    .clk_out (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    previous_mag <= head_mag;
+    if (hit) begin
+      first <= head_index;
+      mag_before <= head_index == 6'd0 ? head_mag : previous_mag;
+      mag_first <= head_mag;
+      mag_after <= head_mag;
+    end else if (found && head_index == first + 6'd1) begin
+      mag_after <= head_mag;
     end
   end
 
@@ -300,14 +410,23 @@ module first_path (
   assign remainder_shifted = division_first ? remainder : {remainder[24:0], 1'b0};
   assign remainder_difference = {1'b0, remainder_shifted} - {2'b00, total};
 
-  always_ff @(posedge clk) begin
-    if (state == FINISH && step == 5'd0) begin
+  assign division_enable = state == FINISH;
+
+  clock_gate u_division_gate (
+    .clk_in  (clk),
+    .enable  (division_enable),
+    .scan_en (scan_en),
+    .clk_out (division_clk)
+  );
+
+  always_ff @(posedge division_clk) begin
+    if (step == 5'd0) begin
       division_first <= 1'b1;
       total <= {2'b00, mag_before} + {2'b00, mag_first} + {2'b00, mag_after};
       fraction_negative <= mag_after < mag_before;
       remainder <= mag_after < mag_before ? {3'd0, mag_before - mag_after} : {3'd0, mag_after - mag_before};
       quotient <= '0;
-    end else if (state == FINISH && step != 5'd17) begin
+    end else if (step != 5'd17) begin
       if (step[0]) begin
         difference <= remainder_difference;
       end else begin
@@ -322,7 +441,16 @@ module first_path (
   assign window_start = first < 6'd8 ? 6'd0 : (first > 6'd40 ? 6'd32 : first - 6'd8);
 
   // Results
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign result_enable = !rst_n || state == FINISH || state == COLD_PRODUCT;
+
+  clock_gate u_result_gate (
+    .clk_in  (clk),
+    .enable  (result_enable),
+    .scan_en (scan_en),
+    .clk_out (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fp_detected <= 1'b0;
       fp_f <= '0;
