@@ -54,6 +54,14 @@ module report_queue (
   logic [63:0] b_din;
   logic [31:0] low_dout;
   logic [31:0] high_dout;
+  logic        write_clk;
+  logic        write_enable;
+  logic        drop_clk;
+  logic        drop_enable;
+  logic        pointer_clk;
+  logic        pointer_enable;
+  logic        head_clk;
+  logic        head_enable;
 
   assign full = count[8];
   assign empty = ~head_valid;
@@ -66,64 +74,120 @@ module report_queue (
   // decided in this cycle reaches the macro one cycle ahead of a read decided in the next.
   assign do_fetch = ~bist_hold & ~head_valid & ~(|fetch_pending) & (count != 9'd0);
 
+  // Every gate also runs during reset, so that the reset values are clocked in. A
+  // simulator that starts with the reset already low sees no falling edge to act on.
+  assign write_enable = !rst_n || do_write || clear;
+  assign pointer_enable = !rst_n || do_write || do_pop || do_fetch || clear;
+  assign head_enable = !rst_n || (fetch_pending[2] && !clear);
+  assign drop_enable = !rst_n || (do_drop && !clear);
+
+  // Handshake and flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
       head_valid <= 1'b0;
       fetch_pending <= '0;
-      drops <= '0;
       overflow <= 1'b0;
-      rd_data <= '0;
       a_ren <= 1'b0;
-      a_addr <= '0;
       b_wen <= 1'b0;
-      b_addr <= '0;
-      b_din <= '0;
     end else if (clear) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
       head_valid <= 1'b0;
       fetch_pending <= '0;
       overflow <= 1'b0;
       a_ren <= 1'b0;
       b_wen <= 1'b0;
     end else begin
-      // Write side
       b_wen <= do_write;
-      if (do_write) begin
-        b_addr <= write_pointer;
-        b_din <= wr_data;
-        write_pointer <= write_pointer + 8'd1;
-      end
       overflow <= do_drop;
-      if (do_drop && drops != 16'hFFFF) begin
-        drops <= drops + 16'd1;
+      a_ren <= do_fetch;
+      fetch_pending <= {fetch_pending[1:0], do_fetch};
+      if (fetch_pending[2]) begin
+        head_valid <= 1'b1;
       end
+      if (do_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
 
-      // Occupancy
+  // Write side
+  clock_gate u_write_gate (
+    .clk_in  (clk),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .clk_out (write_clk)
+  );
+
+  // The write address and data also load on a clear, while b_wen is cleared
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      b_addr <= '0;
+      b_din <= '0;
+    end else begin
+      b_addr <= write_pointer;
+      b_din <= wr_data;
+      write_pointer <= clear ? 8'd0 : write_pointer + 8'd1;
+    end
+  end
+
+  clock_gate u_drop_gate (
+    .clk_in  (clk),
+    .enable  (drop_enable),
+    .scan_en (scan_en),
+    .clk_out (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else if (drops != 16'hFFFF) begin
+      drops <= drops + 16'd1;
+    end
+  end
+
+  // Occupancy and read side. The macro takes a_addr only in the cycle after a fetch, so
+  // a_addr may follow the read pointer whenever this gate runs.
+  clock_gate u_pointer_gate (
+    .clk_in  (clk),
+    .enable  (pointer_enable),
+    .scan_en (scan_en),
+    .clk_out (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      read_pointer <= '0;
+      a_addr <= '0;
+    end else if (clear) begin
+      count <= '0;
+      read_pointer <= '0;
+    end else begin
       if (do_write && !do_pop) begin
         count <= count + 9'd1;
       end else if (do_pop && !do_write) begin
         count <= count - 9'd1;
       end
-
-      // Head register
-      a_ren <= do_fetch;
-      if (do_fetch) begin
-        a_addr <= read_pointer;
-      end
-      fetch_pending <= {fetch_pending[1:0], do_fetch};
-      if (fetch_pending[2]) begin
-        rd_data <= {high_dout, low_dout};
-        head_valid <= 1'b1;
-      end
       if (do_pop) begin
-        head_valid <= 1'b0;
         read_pointer <= read_pointer + 8'd1;
       end
+      a_addr <= read_pointer;
+    end
+  end
+
+  // Head register
+  clock_gate u_head_gate (
+    .clk_in  (clk),
+    .enable  (head_enable),
+    .scan_en (scan_en),
+    .clk_out (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= '0;
+    end else begin
+      rd_data <= {high_dout, low_dout};
     end
   end
 
