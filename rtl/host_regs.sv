@@ -168,6 +168,16 @@ module host_regs #(
   logic [4:0]   issue_anchor;
   logic         issue_new_run;
 
+  // Byte events and gated clocks
+  logic         write_byte;
+  logic         write_done;
+  logic         write_clock;
+  logic         write_enable;
+  logic         read_clock;
+  logic         read_enable;
+  logic         request_clock;
+  logic         request_enable;
+
   assign tx_byte = tx_word[63:56];
 
   // Sample time for TIME_LO, 10 * now_cycle = 8 * now_cycle + 2 * now_cycle, added in two
@@ -251,6 +261,10 @@ module host_regs #(
     end
   end
 
+  // A write word is shifted in byte by byte and taken with its last byte
+  assign write_byte = !read_mode & rx_valid & frame_active & !frame_start & (frame_phase == P_DATA);
+  assign write_done = write_byte & word_last_byte;
+
   // Frame sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,22 +272,15 @@ module host_regs #(
       read_mode <= 1'b0;
       word_address <= '0;
       word_byte <= '0;
-      tx_word <= '0;
-      write_word <= '0;
       report_word <= 1'b0;
       memory_word <= 1'b0;
       memory_word_dirty <= 1'b0;
       rpt_pop <= 1'b0;
-      time_high <= '0;
       ctx_address <= '0;
       cir_address <= '0;
       torn_event <= 1'b0;
       config_write <= 1'b0;
-      config_address <= '0;
-      config_value <= '0;
       write_strobe <= 1'b0;
-      write_address <= '0;
-      write_data <= '0;
       sticky_clear <= '0;
     end else begin
       write_strobe <= 1'b0;
@@ -285,7 +292,6 @@ module host_regs #(
       if (frame_start || !frame_active) begin
         frame_phase <= P_COMMAND;
         word_byte <= '0;
-        tx_word <= '0;
         report_word <= 1'b0;
         memory_word <= 1'b0;
       end else if (rx_valid) begin
@@ -305,11 +311,6 @@ module host_regs #(
           end
           default: begin
             word_byte <= word_last_byte ? 3'd0 : word_byte + 3'd1;
-            if (read_mode) begin
-              tx_word <= {tx_word[55:0], 8'd0};
-            end else begin
-              write_word <= {write_word[15:0], rx_byte};
-            end
             if (word_last_byte) begin
               word_address <= next_address;
             end
@@ -317,20 +318,14 @@ module host_regs #(
         endcase
       end
 
-      // Read words into the transmit register
+      // Kind of the word loaded for reading
       if (load_word) begin
         report_word <= 1'b0;
         memory_word <= 1'b0;
-        tx_word <= {register_value, 32'd0};
-        if (load_address == ADDR_TIME_LO) begin
-          time_high <= now_time[39:32];
-        end
         if (load_address == ADDR_REPORT) begin
-          tx_word <= (bist_hold || rpt_empty) ? 64'd0 : rpt_rd_data;
           report_word <= ~bist_hold & ~rpt_empty;
         end
         if (load_address == ADDR_CTX_DATA || load_address == ADDR_CIR_DATA) begin
-          tx_word <= {bist_hold ? 32'd0 : fetch_data, 32'd0};
           memory_word <= ~bist_hold;
           memory_word_dirty <= fetch_dirty & ~fetch_first;
         end
@@ -349,7 +344,7 @@ module host_regs #(
       end
 
       // Register writes, once per complete word
-      if (!read_mode && rx_valid && frame_active && !frame_start && frame_phase == P_DATA && word_last_byte) begin
+      if (write_done) begin
         case (word_address)
           ADDR_CONTROL,
           ADDR_PREAMBLE,
@@ -358,8 +353,6 @@ module host_regs #(
           ADDR_WINDOWS,
           ADDR_GAIN: begin
             config_write <= 1'b1;
-            config_address <= word_address;
-            config_value <= write_value;
           end
           ADDR_STATUS: begin
             sticky_clear <= write_value[5:1];
@@ -373,6 +366,93 @@ module host_regs #(
           ADDR_CTX_DATA: begin
             ctx_address <= ctx_address + 8'd1;
             write_strobe <= ~bist_hold;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // Every gate in front of registers with a reset also runs during reset, so that the
+  // reset values are clocked in, as for the configuration gate below.
+
+  // Transmit word and fetch address, clocked at the start of a frame and on each byte
+  assign read_enable = !rst_n || frame_start || (rx_valid && frame_active);
+
+  clock_gate u_read_gate (
+    .clk_in  (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .clk_out (read_clock)
+  );
+
+  // The transmit word is cleared at the start of a frame only. The slave takes tx_byte
+  // only inside a frame and after a received byte, so the old word is never sent.
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_word <= '0;
+      time_high <= '0;
+      fetch_select <= 1'b0;
+      fetch_address <= '0;
+    end else begin
+      if (frame_start) begin
+        tx_word <= '0;
+      end else if (read_mode && frame_phase == P_DATA) begin
+        tx_word <= {tx_word[55:0], 8'd0};
+      end
+
+      if (load_word) begin
+        tx_word <= {register_value, 32'd0};
+        if (load_address == ADDR_TIME_LO) begin
+          time_high <= now_time[39:32];
+        end
+        if (load_address == ADDR_REPORT) begin
+          tx_word <= (bist_hold || rpt_empty) ? 64'd0 : rpt_rd_data;
+        end
+        if (load_address == ADDR_CTX_DATA || load_address == ADDR_CIR_DATA) begin
+          tx_word <= {bist_hold ? 32'd0 : fetch_data, 32'd0};
+        end
+      end
+
+      if (fetch_request) begin
+        fetch_select <= fetch_request_select;
+        fetch_address <= fetch_request_address;
+      end
+    end
+  end
+
+  // Write word and the registers it loads
+  assign write_enable = !rst_n || write_byte;
+
+  clock_gate u_write_gate (
+    .clk_in  (clk),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .clk_out (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_word <= '0;
+      config_address <= '0;
+      config_value <= '0;
+      write_address <= '0;
+      write_data <= '0;
+    end else begin
+      write_word <= {write_word[15:0], rx_byte};
+      if (word_last_byte) begin
+        case (word_address)
+          ADDR_CONTROL,
+          ADDR_PREAMBLE,
+          ADDR_CARRIER,
+          ADDR_DETECT,
+          ADDR_WINDOWS,
+          ADDR_GAIN: begin
+            config_address <= word_address;
+            config_value <= write_value;
+          end
+          ADDR_CTX_DATA: begin
             write_address <= ctx_address;
             write_data <= write_value;
           end
@@ -395,21 +475,9 @@ module host_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_mem_req <= 1'b0;
-      host_mem_sel <= 1'b0;
-      host_mem_we <= 1'b0;
-      host_mem_addr <= '0;
-      host_mem_wdata <= '0;
       write_pending <= 1'b0;
       fetch_pending <= 1'b0;
-      fetch_select <= 1'b0;
-      fetch_address <= '0;
-      outstanding_fetch <= 1'b0;
-      fetch_data <= '0;
-      fetch_dirty <= 1'b0;
-      fetch_first <= 1'b0;
       watch_valid <= 1'b0;
-      watch_select <= 1'b0;
-      watch_anchor <= '0;
       watch_written <= 1'b0;
     end else begin
       if (write_strobe) begin
@@ -417,8 +485,6 @@ module host_regs #(
       end
       if (fetch_request) begin
         fetch_pending <= 1'b1;
-        fetch_select <= fetch_request_select;
-        fetch_address <= fetch_request_address;
       end
 
       if (watch_hit) begin
@@ -428,31 +494,15 @@ module host_regs #(
       if (host_mem_req) begin
         if (host_mem_ack) begin
           host_mem_req <= 1'b0;
-          if (outstanding_fetch) begin
-            fetch_data <= host_mem_rdata;
-            fetch_dirty <= watch_written | watch_hit;
-          end
         end
       end else if (!bist_hold && write_pending && !write_strobe) begin
         write_pending <= 1'b0;
         host_mem_req <= 1'b1;
-        host_mem_sel <= 1'b0;
-        host_mem_we <= 1'b1;
-        host_mem_addr <= {2'd0, write_address};
-        host_mem_wdata <= write_data;
-        outstanding_fetch <= 1'b0;
       end else if (!bist_hold && fetch_pending && !fetch_request) begin
         host_mem_req <= 1'b1;
-        host_mem_sel <= fetch_select;
-        host_mem_we <= 1'b0;
-        host_mem_addr <= fetch_address;
-        outstanding_fetch <= 1'b1;
         fetch_pending <= 1'b0;
-        fetch_first <= issue_new_run;
         if (issue_new_run) begin
           watch_valid <= 1'b1;
-          watch_select <= fetch_select;
-          watch_anchor <= issue_anchor;
           watch_written <= 1'b0;
         end
       end
@@ -465,6 +515,52 @@ module host_regs #(
       end
       if (!frame_active) begin
         watch_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Request and returned data, clocked while a request waits or is open
+  assign request_enable = !rst_n || host_mem_req || write_pending || fetch_pending;
+
+  clock_gate u_request_gate (
+    .clk_in  (clk),
+    .enable  (request_enable),
+    .scan_en (scan_en),
+    .clk_out (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      host_mem_sel <= 1'b0;
+      host_mem_we <= 1'b0;
+      host_mem_addr <= '0;
+      host_mem_wdata <= '0;
+      outstanding_fetch <= 1'b0;
+      fetch_data <= '0;
+      fetch_dirty <= 1'b0;
+      fetch_first <= 1'b0;
+      watch_select <= 1'b0;
+      watch_anchor <= '0;
+    end else if (host_mem_req) begin
+      if (host_mem_ack && outstanding_fetch) begin
+        fetch_data <= host_mem_rdata;
+        fetch_dirty <= watch_written | watch_hit;
+      end
+    end else if (!bist_hold && write_pending && !write_strobe) begin
+      host_mem_sel <= 1'b0;
+      host_mem_we <= 1'b1;
+      host_mem_addr <= {2'd0, write_address};
+      host_mem_wdata <= write_data;
+      outstanding_fetch <= 1'b0;
+    end else if (!bist_hold && fetch_pending && !fetch_request) begin
+      host_mem_sel <= fetch_select;
+      host_mem_we <= 1'b0;
+      host_mem_addr <= fetch_address;
+      outstanding_fetch <= 1'b1;
+      fetch_first <= issue_new_run;
+      if (issue_new_run) begin
+        watch_select <= fetch_select;
+        watch_anchor <= issue_anchor;
       end
     end
   end
