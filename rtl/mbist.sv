@@ -80,6 +80,10 @@ module mbist (
   logic [8:0]  mismatch_now;
   logic [8:0]  mismatch;
 
+  // Controller clock, running only from a request to its acknowledge
+  logic        run_clk;
+  logic        run_enable;
+
   sync_bit u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -94,8 +98,21 @@ module mbist (
   assign last_op_of_address = (element == 3'd0) || (element == 3'd5) || write_phase;
   assign last_address       = element_down ? (address == 8'd0) : (address == 8'd255);
 
+  // Controller clock. The request synchronizer and bist_mode_last stay on the free clock:
+  // the one has to see a request, and the other has to follow bist_mode down when a core
+  // reset ends a run. The gate also runs during reset, so that the reset values are
+  // clocked in, because a simulator that starts with the reset low sees no falling edge.
+  assign run_enable = !rst_n || state != IDLE || req_clk != req_seen;
+
+  clock_gate u_run_gate (
+    .clk_in  (clk),
+    .enable  (run_enable),
+    .scan_en (scan_en),
+    .clk_out (run_clk)
+  );
+
   // Sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       req_seen    <= 1'b0;
@@ -226,7 +243,7 @@ module mbist (
   assign bist_en = bist_mode || bist_mode_last;
 
   // Compare three cycles after each read
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_1 <= 1'b0;
       read_valid_2 <= 1'b0;
@@ -238,7 +255,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     read_expect_1  <= bist_data;
     read_address_1 <= bist_addr;
     read_expect_2  <= read_expect_1;
@@ -262,7 +279,7 @@ module mbist (
 
   assign mismatch_now[8] = ctx_dout != {32{read_expect_3}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 9'd0;
     end else begin
@@ -273,7 +290,7 @@ module mbist (
   // Result of each macro, as {first failing address, fail, pass}. The pass bit is
   // registered with done, because the TAP samples the result in its own clock.
   for (genvar m = 0; m < 9; m++) begin : g_result
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge run_clk or negedge rst_n) begin
       if (!rst_n) begin
         result[m] <= 10'd0;
       end else if (state == IDLE && req_clk != req_seen) begin
