@@ -328,9 +328,32 @@ module tracker (
   logic        release_cold;
   logic [15:0] release_count;
 
+  // Clock gates and the conditions that open them
+  logic        alu_active;
+  logic        alu_writeback;
+  logic        update_done;
+  logic        context_return;
+  logic        operand_load;
+  logic        operand_clk;
+  logic        alu_load;
+  logic        alu_clk;
+  logic        result_load;
+  logic        result_clk;
+  logic        context_load;
+  logic        context_clk;
+  logic        blink_load;
+  logic        blink_clk;
+  logic        sweep_load;
+  logic        sweep_clk;
+
   // Stream events and abort conditions
   assign stream_event = stream_break | fe_lost | fifo_overflow;
   assign armed = (state == S_WAIT) | (state == S_SEARCH) | (state == S_CIR);
+
+  // ALU steps
+  assign alu_active = (state == S_ARM_CALC) | (state == S_ARRIVAL) | (state == S_UPDATE);
+  assign alu_writeback = alu_active & (phase == 2'd3);
+  assign update_done = (state == S_UPDATE) & (phase == 2'd3) & op_last;
 
   // Before its first sample a blink is only disarmed, so that the event leaves its context alone
   assign disarm = (state == S_WAIT) & ~acc_accumulating & ~sfd & ~miss
@@ -511,22 +534,36 @@ module tracker (
     endcase
   end
 
+  // Every gate below also opens while rst_n is low, so that its registers take their reset
+  // values at a clock edge as well. A simulator that starts in reset sees no falling edge.
+
   // ALU in two halves over phases 1 and 2, the sum going straight into alu_x
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign operand_load = (alu_active & (phase == 2'd0)) | ~rst_n;
+
+  clock_gate u_operand_gate (
+    .clk_in  (clk),
+    .enable  (operand_load),
+    .scan_en (scan_en),
+    .clk_out (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       alu_a <= '0;
       alu_b <= '0;
       alu_carry_in <= 1'b0;
-      alu_carry <= 1'b0;
     end else begin
-      if (phase == 2'd0) begin
-        alu_a <= operand_a;
-        alu_b <= operand_sub ? ~operand_b : operand_b;
-        alu_carry_in <= operand_sub;
-      end
-      if (phase == 2'd1) begin
-        alu_carry <= low_sum[24];
-      end
+      alu_a <= operand_a;
+      alu_b <= operand_sub ? ~operand_b : operand_b;
+      alu_carry_in <= operand_sub;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alu_carry <= 1'b0;
+    end else if (phase == 2'd1) begin
+      alu_carry <= low_sum[24];
     end
   end
 
@@ -664,43 +701,15 @@ module tracker (
       phase <= '0;
       scan_count <= '0;
       drain_count <= '0;
-      sweep_anchor <= '0;
-      sweep_word <= '0;
       word_count <= '0;
       tap_count <= '0;
       tap_pending <= 1'b0;
       cold_pending <= 1'b0;
       blink_anchor <= '0;
-      blink_state <= '0;
-      ctx_enable <= 1'b0;
-      ctx_cir_valid <= 1'b0;
-      ctx_miss <= '0;
-      ctx_blink_count <= '0;
-      ctx_window <= '0;
-      ctx_period <= '0;
-      ctx_expect <= '0;
-      ctx_last <= '0;
-      ctx_filter <= '0;
-      ctx_freq <= '0;
-      ctx_drift <= '0;
-      start_time <= '0;
-      end_time <= '0;
-      late <= 1'b0;
-      window_base <= '0;
-      sfd_symbol <= '0;
-      blink_freq <= '0;
       result_detected <= 1'b0;
-      result_first <= '0;
-      result_frac <= '0;
-      result_index <= '0;
-      result_lag <= '0;
-      arrival <= '0;
       blink_aborted <= 1'b0;
       report_arrival <= 1'b0;
       report_lost <= 1'b0;
-      alu_x <= '0;
-      alu_innovation <= '0;
-      modulo_step <= '0;
       arm <= 1'b0;
       abort <= 1'b0;
       search_start <= 1'b0;
@@ -717,88 +726,11 @@ module tracker (
         cold_pending <= 1'b1;
       end
 
-      // Context words as they return from the memory
-      if (ctx_return_dp && (state == S_LOAD || state == S_LOAD_WAIT || state == S_RELOAD || state == S_RELOAD_WAIT)) begin
-        case (ctx_return_word)
-          3'd0: begin
-            ctx_enable <= ctx_dout[0];
-            ctx_cir_valid <= ctx_dout[3];
-            ctx_miss <= ctx_dout[7:4];
-            ctx_blink_count <= ctx_dout[15:8];
-            ctx_window <= ctx_dout[31:16];
-            if (state == S_LOAD || state == S_LOAD_WAIT) begin
-              blink_state <= ctx_dout[2:1];
-            end
-          end
-          3'd1: ctx_period <= ctx_dout;
-          3'd2: ctx_expect[39:8] <= ctx_dout;
-          3'd3: begin
-            ctx_expect[47:40] <= ctx_dout[7:0];
-            ctx_expect[7:0] <= ctx_dout[15:8];
-          end
-          3'd4: ctx_last[39:8] <= ctx_dout;
-          3'd5: begin
-            ctx_last[47:40] <= ctx_dout[7:0];
-            ctx_last[7:0] <= ctx_dout[15:8];
-          end
-          3'd6: ctx_filter <= ctx_dout;
-          default: begin
-            ctx_freq <= ctx_dout[23:0];
-            ctx_drift <= ctx_dout[31:24];
-          end
-        endcase
-      end
-
-      // ALU phases and write-back of each op's result
-      if (state == S_ARM_CALC || state == S_ARRIVAL || state == S_UPDATE) begin
+      // ALU phases and op order
+      if (alu_active) begin
         phase <= phase + 2'd1;
-        if (phase == 2'd1) begin
-          alu_x[23:0] <= low_sum[23:0];
-        end
-        if (phase == 2'd2) begin
-          alu_x[ALU_BITS-1:24] <= high_sum;
-        end
         if (phase == 2'd3) begin
           op <= op_next;
-          case (op)
-            OP_START: start_time <= {alu_x[39:2], 2'd0};
-            OP_END: end_time <= alu_x[39:0];
-            OP_LATE: late <= alu_x[39];
-            OP_TRACKED_TIME,
-            OP_COLD_TIME: arrival <= alu_x[47:0];
-            OP_COLD_EXPECT: begin
-              ctx_expect <= alu_x[47:0];
-              ctx_last <= arrival;
-            end
-            OP_ACQ_ERROR: ctx_filter <= alu_x[31:0];
-            OP_ACQ_EXPECT: begin
-              ctx_expect <= alu_x[47:0];
-              ctx_last <= arrival;
-              ctx_drift <= '0;
-            end
-            // The error is wrapped to 48 bits before the innovation is formed
-            OP_TRK_ERROR: alu_x <= {{(ALU_BITS-48){alu_x[47]}}, alu_x[47:0]};
-            OP_TRK_INNOVATION: alu_innovation <= alu_x;
-            OP_TRK_DRIFT: begin
-              if (alu_x[ALU_BITS-1:7] == '0 || alu_x[ALU_BITS-1:7] == '1) begin
-                ctx_drift <= alu_x[7:0];
-              end else begin
-                ctx_drift <= alu_x[ALU_BITS-1] ? 8'h80 : 8'h7F;
-              end
-            end
-            OP_TRK_FILTER: ctx_filter <= alu_x[31:0];
-            OP_TRK_EXPECT: begin
-              ctx_expect <= alu_x[47:0];
-              ctx_last <= arrival;
-            end
-            // A tracked miss takes the prediction as the arrival it stands in for
-            OP_MISS_NEXT: ctx_last <= ctx_expect;
-            OP_MISS_EXPECT,
-            OP_COLD_MISS: ctx_expect <= alu_x[47:0];
-            OP_ACQ_MISS_LAST: ctx_last <= alu_x[47:0];
-            default: begin
-            end
-          endcase
         end
       end else begin
         phase <= '0;
@@ -810,7 +742,6 @@ module tracker (
             state <= S_HOLD;
           end else if (cold_pending) begin
             cold_pending <= 1'b0;
-            sweep_anchor <= '0;
             state <= S_SWEEP_READ;
           end else if (rx_enable && !soft_reset && !acc_busy) begin
             scan_count <= '0;
@@ -824,7 +755,6 @@ module tracker (
         end
         S_SWEEP_WAIT: begin
           if (ctx_return_dp) begin
-            sweep_word <= {ctx_dout[15:8], ctx_dout[3], ctx_dout[0]};
             if (ctx_dout[2:1] == STATE_ACQUIRING || ctx_dout[2:1] == STATE_TRACKED) begin
               state <= S_SWEEP_WRITE;
             end else begin
@@ -841,7 +771,6 @@ module tracker (
           if (sweep_anchor == 5'd31) begin
             state <= S_IDLE;
           end else begin
-            sweep_anchor <= sweep_anchor + 5'd1;
             state <= S_SWEEP_READ;
           end
         end
@@ -881,28 +810,17 @@ module tracker (
 
         S_ARM_CALC: begin
           if (phase == 2'd3 && op_last) begin
-            modulo_step <= '0;
             state <= S_MODULO;
           end
         end
 
-        // Predicted lag, (T_exp - t_start) mod 508, by ten conditional subtractions
         S_MODULO: begin
-          modulo_step <= modulo_step + 4'd1;
-          if (alu_x[18:0] >= modulo_divisor) begin
-            alu_x[18:0] <= alu_x[18:0] - modulo_divisor;
-          end
           if (modulo_step == 4'd9) begin
             state <= S_ARM;
           end
         end
 
         S_ARM: begin
-          if (alu_x[8:2] >= 7'd8) begin
-            window_base <= {alu_x[8:2], 2'd0} - 9'd32;
-          end else begin
-            window_base <= {alu_x[8:2], 2'd0} + 9'd476;
-          end
           blink_aborted <= 1'b0;
           result_detected <= 1'b0;
           report_arrival <= 1'b0;
@@ -920,8 +838,6 @@ module tracker (
 
         S_WAIT: begin
           if (sfd) begin
-            sfd_symbol <= s_sfd;
-            blink_freq <= f_now;
             search_start <= 1'b1;
             state <= S_SEARCH;
           end else if (miss) begin
@@ -932,14 +848,6 @@ module tracker (
         S_SEARCH: begin
           if (fp_done) begin
             result_detected <= fp_detected;
-            result_first <= fp_f;
-            result_frac <= fp_frac;
-            result_index <= fp_index;
-            if (cold_peak_lag >= 9'd254) begin
-              result_lag <= {1'b0, cold_peak_lag} - 10'd508;
-            end else begin
-              result_lag <= {1'b0, cold_peak_lag};
-            end
             report_arrival <= 1'b0;
             report_lost <= 1'b0;
             tap_count <= '0;
@@ -997,44 +905,19 @@ module tracker (
           end
         end
 
-        // Context fields follow the ALU sequence
+        // The report follows the context update
         S_UPDATE: begin
-          if (phase == 2'd3 && op_last) begin
-            ctx_blink_count <= ctx_blink_count + 8'd1;
+          if (update_done) begin
             if (result_detected) begin
               stat_blinks_detected <= stat_blinks_detected + 16'd1;
-              ctx_freq <= blink_freq;
-              case (blink_state)
-                STATE_COLD: begin
-                  ctx_window <= cfg_acq_window;
-                  blink_state <= STATE_ACQUIRING;
-                end
-                STATE_ACQUIRING: begin
-                  ctx_miss <= '0;
-                  blink_state <= STATE_TRACKED;
-                end
-                default: begin
-                  ctx_miss <= '0;
-                  ctx_cir_valid <= 1'b1;
-                  report_arrival <= 1'b1;
-                end
-              endcase
+              if (blink_state != STATE_COLD && blink_state != STATE_ACQUIRING) begin
+                report_arrival <= 1'b1;
+              end
             end else begin
               stat_blinks_missed <= stat_blinks_missed + 16'd1;
-              if (blink_state == STATE_TRACKED) begin
-                if (ctx_miss != 4'd15) begin
-                  ctx_miss <= ctx_miss + 4'd1;
-                end
-                if (ctx_miss >= 4'd2) begin
-                  blink_state <= STATE_COLD;
-                  ctx_window <= cfg_cold_window;
-                  ctx_cir_valid <= 1'b0;
-                  report_lost <= 1'b1;
-                end
+              if (blink_state == STATE_TRACKED && ctx_miss >= 4'd2) begin
+                report_lost <= 1'b1;
               end
-            end
-            if (blink_aborted) begin
-              ctx_cir_valid <= 1'b0;
             end
             word_count <= '0;
             state <= S_WRITEBACK;
@@ -1095,7 +978,287 @@ module tracker (
     end
   end
 
+  // ALU sum and the modulo steps
+  assign alu_load = alu_active | (state == S_MODULO) | ~rst_n;
+
+  clock_gate u_alu_gate (
+    .clk_in  (clk),
+    .enable  (alu_load),
+    .scan_en (scan_en),
+    .clk_out (alu_clk)
+  );
+
+  always_ff @(posedge alu_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alu_x <= '0;
+      modulo_step <= '0;
+    end else if (state == S_MODULO) begin
+      // Predicted lag, (T_exp - t_start) mod 508, by ten conditional subtractions
+      modulo_step <= modulo_step + 4'd1;
+      if (alu_x[18:0] >= modulo_divisor) begin
+        alu_x[18:0] <= alu_x[18:0] - modulo_divisor;
+      end
+    end else begin
+      if (phase == 2'd1) begin
+        alu_x[23:0] <= low_sum[23:0];
+      end
+      if (phase == 2'd2) begin
+        alu_x[ALU_BITS-1:24] <= high_sum;
+      end
+
+      // The error is wrapped to 48 bits before the innovation is formed
+      if (phase == 2'd3 && op == OP_TRK_ERROR) begin
+        alu_x <= {{(ALU_BITS-48){alu_x[47]}}, alu_x[47:0]};
+      end
+
+      if (state == S_ARM_CALC && phase == 2'd3 && op_last) begin
+        modulo_step <= '0;
+      end
+    end
+  end
+
   assign modulo_divisor = SYMBOL_SAMPLES << (4'd9 - modulo_step);
+
+  // Times, arrival and innovation from the ALU
+  assign result_load = alu_writeback | ~rst_n;
+
+  clock_gate u_result_gate (
+    .clk_in  (clk),
+    .enable  (result_load),
+    .scan_en (scan_en),
+    .clk_out (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_time <= '0;
+      end_time <= '0;
+      late <= 1'b0;
+      arrival <= '0;
+      alu_innovation <= '0;
+    end else begin
+      case (op)
+        OP_START: start_time <= {alu_x[39:2], 2'd0};
+        OP_END: end_time <= alu_x[39:0];
+        OP_LATE: late <= alu_x[39];
+        OP_TRACKED_TIME,
+        OP_COLD_TIME: arrival <= alu_x[47:0];
+        OP_TRK_INNOVATION: alu_innovation <= alu_x;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Context of the current blink, from its CTX words and the update
+  assign context_return = ctx_return_dp
+                        & ((state == S_LOAD) | (state == S_LOAD_WAIT) | (state == S_RELOAD) | (state == S_RELOAD_WAIT));
+  assign context_load = context_return | alu_writeback | ~rst_n;
+
+  clock_gate u_context_gate (
+    .clk_in  (clk),
+    .enable  (context_load),
+    .scan_en (scan_en),
+    .clk_out (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blink_state <= '0;
+      ctx_enable <= 1'b0;
+      ctx_cir_valid <= 1'b0;
+      ctx_miss <= '0;
+      ctx_blink_count <= '0;
+      ctx_window <= '0;
+      ctx_period <= '0;
+      ctx_expect <= '0;
+      ctx_last <= '0;
+      ctx_filter <= '0;
+      ctx_freq <= '0;
+      ctx_drift <= '0;
+    end else begin
+      // Context words as they return from the memory
+      if (context_return) begin
+        case (ctx_return_word)
+          3'd0: begin
+            ctx_enable <= ctx_dout[0];
+            ctx_cir_valid <= ctx_dout[3];
+            ctx_miss <= ctx_dout[7:4];
+            ctx_blink_count <= ctx_dout[15:8];
+            ctx_window <= ctx_dout[31:16];
+            if (state == S_LOAD || state == S_LOAD_WAIT) begin
+              blink_state <= ctx_dout[2:1];
+            end
+          end
+          3'd1: ctx_period <= ctx_dout;
+          3'd2: ctx_expect[39:8] <= ctx_dout;
+          3'd3: begin
+            ctx_expect[47:40] <= ctx_dout[7:0];
+            ctx_expect[7:0] <= ctx_dout[15:8];
+          end
+          3'd4: ctx_last[39:8] <= ctx_dout;
+          3'd5: begin
+            ctx_last[47:40] <= ctx_dout[7:0];
+            ctx_last[7:0] <= ctx_dout[15:8];
+          end
+          3'd6: ctx_filter <= ctx_dout;
+          default: begin
+            ctx_freq <= ctx_dout[23:0];
+            ctx_drift <= ctx_dout[31:24];
+          end
+        endcase
+      end
+
+      // Write-back of each op's result
+      if (alu_writeback) begin
+        case (op)
+          OP_COLD_EXPECT: begin
+            ctx_expect <= alu_x[47:0];
+            ctx_last <= arrival;
+          end
+          OP_ACQ_ERROR: ctx_filter <= alu_x[31:0];
+          OP_ACQ_EXPECT: begin
+            ctx_expect <= alu_x[47:0];
+            ctx_last <= arrival;
+            ctx_drift <= '0;
+          end
+          OP_TRK_DRIFT: begin
+            if (alu_x[ALU_BITS-1:7] == '0 || alu_x[ALU_BITS-1:7] == '1) begin
+              ctx_drift <= alu_x[7:0];
+            end else begin
+              ctx_drift <= alu_x[ALU_BITS-1] ? 8'h80 : 8'h7F;
+            end
+          end
+          OP_TRK_FILTER: ctx_filter <= alu_x[31:0];
+          OP_TRK_EXPECT: begin
+            ctx_expect <= alu_x[47:0];
+            ctx_last <= arrival;
+          end
+          // A tracked miss takes the prediction as the arrival it stands in for
+          OP_MISS_NEXT: ctx_last <= ctx_expect;
+          OP_MISS_EXPECT,
+          OP_COLD_MISS: ctx_expect <= alu_x[47:0];
+          OP_ACQ_MISS_LAST: ctx_last <= alu_x[47:0];
+          default: begin
+          end
+        endcase
+      end
+
+      // Context fields follow the ALU sequence
+      if (update_done) begin
+        ctx_blink_count <= ctx_blink_count + 8'd1;
+        if (result_detected) begin
+          ctx_freq <= blink_freq;
+          case (blink_state)
+            STATE_COLD: begin
+              ctx_window <= cfg_acq_window;
+              blink_state <= STATE_ACQUIRING;
+            end
+            STATE_ACQUIRING: begin
+              ctx_miss <= '0;
+              blink_state <= STATE_TRACKED;
+            end
+            default: begin
+              ctx_miss <= '0;
+              ctx_cir_valid <= 1'b1;
+            end
+          endcase
+        end else if (blink_state == STATE_TRACKED) begin
+          if (ctx_miss != 4'd15) begin
+            ctx_miss <= ctx_miss + 4'd1;
+          end
+          if (ctx_miss >= 4'd2) begin
+            blink_state <= STATE_COLD;
+            ctx_window <= cfg_cold_window;
+            ctx_cir_valid <= 1'b0;
+          end
+        end
+        if (blink_aborted) begin
+          ctx_cir_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Blink parameters at arm, SFD and first path
+  assign blink_load = (state == S_ARM) | ((state == S_WAIT) & sfd) | ((state == S_SEARCH) & fp_done) | ~rst_n;
+
+  clock_gate u_blink_gate (
+    .clk_in  (clk),
+    .enable  (blink_load),
+    .scan_en (scan_en),
+    .clk_out (blink_clk)
+  );
+
+  always_ff @(posedge blink_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_base <= '0;
+      sfd_symbol <= '0;
+      blink_freq <= '0;
+      result_first <= '0;
+      result_frac <= '0;
+      result_index <= '0;
+      result_lag <= '0;
+    end else begin
+      case (state)
+        S_ARM: begin
+          if (alu_x[8:2] >= 7'd8) begin
+            window_base <= {alu_x[8:2], 2'd0} - 9'd32;
+          end else begin
+            window_base <= {alu_x[8:2], 2'd0} + 9'd476;
+          end
+        end
+        S_WAIT: begin
+          sfd_symbol <= s_sfd;
+          blink_freq <= f_now;
+        end
+        default: begin
+          result_first <= fp_f;
+          result_frac <= fp_frac;
+          result_index <= fp_index;
+          if (cold_peak_lag >= 9'd254) begin
+            result_lag <= {1'b0, cold_peak_lag} - 10'd508;
+          end else begin
+            result_lag <= {1'b0, cold_peak_lag};
+          end
+        end
+      endcase
+    end
+  end
+
+  // Sweep position and the word under rewrite
+  assign sweep_load = ((state == S_IDLE) & cold_pending) | ((state == S_SWEEP_WAIT) & ctx_return_dp)
+                    | (state == S_SWEEP_GAP) | ~rst_n;
+
+  clock_gate u_sweep_gate (
+    .clk_in  (clk),
+    .enable  (sweep_load),
+    .scan_en (scan_en),
+    .clk_out (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_anchor <= '0;
+      sweep_word <= '0;
+    end else begin
+      case (state)
+        S_IDLE: begin
+          if (!bist_hold) begin
+            sweep_anchor <= '0;
+          end
+        end
+        S_SWEEP_WAIT: begin
+          sweep_word <= {ctx_dout[15:8], ctx_dout[3], ctx_dout[0]};
+        end
+        default: begin
+          if (sweep_anchor != 5'd31) begin
+            sweep_anchor <= sweep_anchor + 5'd1;
+          end
+        end
+      endcase
+    end
+  end
 
   // Blink arm and search outputs
   assign arm_t_start = start_time;
