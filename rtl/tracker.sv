@@ -345,6 +345,13 @@ module tracker (
   logic        blink_clk;
   logic        sweep_load;
   logic        sweep_clk;
+  logic [1:0]  guard_step;
+  logic        guard_load;
+  logic        guard_clk;
+  logic        scan_load;
+  logic        scan_clk;
+  logic        best_load;
+  logic        best_clk;
 
   // Stream events and abort conditions
   assign stream_event = stream_break | fe_lost | fifo_overflow;
@@ -596,23 +603,28 @@ module tracker (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The guard stages change only in the two cycles after a word 0 returns. The base and the
+  // lead stay on the free clock, because they follow cfg_preamble_symbols at any time.
+  assign guard_load = guard_input | guard_step[0] | guard_step[1] | ~rst_n;
+
+  clock_gate u_guard_gate (
+    .clk_in  (clk),
+    .enable  (guard_load),
+    .scan_en (scan_en),
+    .clk_out (guard_clk)
+  );
+
+  always_ff @(posedge guard_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        guard_enable[i] <= 1'b0;
-      end
       for (int i = 0; i < 3; i++) begin
         guard_shift[i] <= '0;
       end
       guard_tracked <= 1'b0;
       guard_quarter <= '0;
       guard_symbols <= '0;
-      guard_base <= '0;
       guard_length <= '0;
-      lead_length <= '0;
     end else begin
       if (guard_input) begin
-        guard_enable[0] <= ctx_dout[0];
         guard_tracked <= ctx_dout[2:1] == STATE_TRACKED;
         guard_quarter <= 15'(({1'b0, ctx_dout[31:16]} + 17'd507) >> 2);
         if (ctx_dout[2:1] == STATE_COLD) begin
@@ -621,13 +633,30 @@ module tracker (
           guard_shift[0] <= '0;
         end
       end
-      guard_enable[1] <= guard_enable[0];
       guard_shift[1] <= guard_shift[0];
       guard_symbols <= guard_symbols_next;
 
-      guard_enable[2] <= guard_enable[1];
       guard_shift[2] <= guard_shift[1];
       guard_length <= {guard_symbols, 9'd0} - {7'd0, guard_symbols, 2'd0};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++) begin
+        guard_enable[i] <= 1'b0;
+      end
+      guard_step <= '0;
+      guard_base <= '0;
+      lead_length <= '0;
+    end else begin
+      if (guard_input) begin
+        guard_enable[0] <= ctx_dout[0];
+      end
+      guard_enable[1] <= guard_enable[0];
+      guard_step <= {guard_step[0], guard_input};
+
+      guard_enable[2] <= guard_enable[1];
       guard_base <= lead_base - {9'd0, guard_shift[1]};
 
       guard_enable[3] <= guard_enable[2];
@@ -646,21 +675,62 @@ module tracker (
   assign compare_low_borrow = candidate_start[19:0] < best_start[19:0];
   assign compare_high_difference = candidate_start[39:20] - best_start[39:20] - {19'd0, compare_borrow};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Words 2 and 3 in the scan
+  assign scan_load = (ctx_return_dp & (ctx_return_word[2:1] == 2'b01) & ((state == S_SCAN) | (state == S_SCAN_DRAIN)))
+                   | ~rst_n;
+
+  clock_gate u_scan_gate (
+    .clk_in  (clk),
+    .enable  (scan_load),
+    .scan_en (scan_en),
+    .clk_out (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_start_low <= '0;
       scan_borrow <= 1'b0;
       scan_word2_high <= '0;
-      candidate_valid <= 1'b0;
       candidate_anchor <= '0;
       candidate_start <= '0;
+    end else if (ctx_return_word == 3'd2) begin
+      scan_start_low <= {scan_low_difference[19:2], 2'd0};
+      scan_borrow <= scan_low_difference[20];
+      scan_word2_high <= ctx_dout[31:20];
+    end else begin
+      candidate_anchor <= ctx_tag_anchor[2];
+      candidate_start <= {{ctx_dout[7:0], scan_word2_high} - {19'd0, scan_borrow}, scan_start_low};
+    end
+  end
+
+  // Best candidate so far
+  assign best_load = (compare_valid & (~best_valid | compare_earlier)) | ~rst_n;
+
+  clock_gate u_best_gate (
+    .clk_in  (clk),
+    .enable  (best_load),
+    .scan_en (scan_en),
+    .clk_out (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_anchor <= '0;
+      best_start <= '0;
+    end else begin
+      best_anchor <= candidate_anchor;
+      best_start <= candidate_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
       compare_low_valid <= 1'b0;
       compare_borrow <= 1'b0;
       compare_valid <= 1'b0;
       compare_earlier <= 1'b0;
       best_valid <= 1'b0;
-      best_anchor <= '0;
-      best_start <= '0;
     end else begin
       candidate_valid <= 1'b0;
       compare_low_valid <= candidate_valid;
@@ -672,23 +742,12 @@ module tracker (
         best_valid <= 1'b0;
       end
 
-      if (ctx_return_dp && (state == S_SCAN || state == S_SCAN_DRAIN)) begin
-        if (ctx_return_word == 3'd2) begin
-          scan_start_low <= {scan_low_difference[19:2], 2'd0};
-          scan_borrow <= scan_low_difference[20];
-          scan_word2_high <= ctx_dout[31:20];
-        end
-        if (ctx_return_word == 3'd3) begin
-          candidate_valid <= guard_enable[3];
-          candidate_anchor <= ctx_tag_anchor[2];
-          candidate_start <= {{ctx_dout[7:0], scan_word2_high} - {19'd0, scan_borrow}, scan_start_low};
-        end
+      if (ctx_return_dp && (state == S_SCAN || state == S_SCAN_DRAIN) && ctx_return_word == 3'd3) begin
+        candidate_valid <= guard_enable[3];
       end
 
       if (compare_valid && (!best_valid || compare_earlier)) begin
         best_valid <= 1'b1;
-        best_anchor <= candidate_anchor;
-        best_start <= candidate_start;
       end
     end
   end
