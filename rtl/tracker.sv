@@ -352,6 +352,13 @@ module tracker (
   logic        scan_clk;
   logic        best_load;
   logic        best_clk;
+  logic        host_request;
+  logic        ctx_port_load;
+  logic        ctx_port_clk;
+  logic        cir_port_load;
+  logic        cir_port_clk;
+  logic        readback_load;
+  logic        readback_clk;
 
   // Stream events and abort conditions
   assign stream_event = stream_break | fe_lost | fifo_overflow;
@@ -1422,39 +1429,74 @@ module tracker (
   assign host_allowed = host_mem_req & ~host_busy & ~bist_hold & (state != S_HOLD);
   assign host_ctx_grant = host_allowed & ~host_mem_sel & ~dp_ctx_read & ~dp_ctx_write & ~(host_mem_we & ctx_lock);
   assign host_cir_grant = host_allowed & host_mem_sel & ~dp_cir_write;
+  assign host_request = host_mem_req & ~host_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctx_wen <= 1'b0;
       ctx_ren <= 1'b0;
-      ctx_addr <= '0;
-      ctx_din <= '0;
       cir0_wen <= 1'b0;
       cir0_ren <= 1'b0;
-      cir_addr <= '0;
-      cir_din <= '0;
       cir1_wen <= 1'b0;
       cir1_ren <= 1'b0;
       ctx_tag_valid <= '0;
       ctx_tag_host <= '0;
       cir_tag_valid <= '0;
-      for (int i = 0; i < 3; i++) begin
-        ctx_tag_word[i] <= '0;
-        ctx_tag_anchor[i] <= '0;
-        cir_tag_select[i] <= '0;
-      end
       host_busy <= 1'b0;
       host_write_ack <= 1'b0;
       host_mem_ack <= 1'b0;
-      host_mem_rdata <= '0;
       ctx_write_anchor_valid <= 1'b0;
-      ctx_write_anchor <= '0;
       cir_write_anchor_valid <= 1'b0;
-      cir_write_anchor <= '0;
     end else begin
       // CTX port
       ctx_ren <= dp_ctx_read | (host_ctx_grant & ~host_mem_we);
       ctx_wen <= dp_ctx_write | (host_ctx_grant & host_mem_we);
+      ctx_tag_valid <= {ctx_tag_valid[1:0], dp_ctx_read | (host_ctx_grant & ~host_mem_we)};
+      ctx_tag_host <= {ctx_tag_host[1:0], ~dp_ctx_read & host_ctx_grant};
+      ctx_write_anchor_valid <= dp_ctx_write;
+
+      // CIR ports
+      cir0_wen <= dp_cir_write & ~dp_cir_macro;
+      cir1_wen <= dp_cir_write & dp_cir_macro;
+      cir0_ren <= host_cir_grant & ~host_mem_we & ~host_mem_addr[9];
+      cir1_ren <= host_cir_grant & ~host_mem_we & host_mem_addr[9];
+      cir_tag_valid <= {cir_tag_valid[1:0], host_cir_grant & ~host_mem_we};
+      cir_write_anchor_valid <= dp_cir_write;
+
+      // Host handshake: a write is acknowledged at once, a read with its data
+      host_write_ack <= (host_ctx_grant | host_cir_grant) & host_mem_we;
+      host_mem_ack <= host_write_ack | (ctx_return & ctx_tag_host[2]) | cir_return;
+      if (host_ctx_grant || host_cir_grant) begin
+        host_busy <= 1'b1;
+      end else if (host_mem_ack) begin
+        host_busy <= 1'b0;
+      end
+    end
+  end
+
+  // CTX address, data and read tags. The tags are read only with their valid bit, so they
+  // move only while a request can be made or a read is on its way.
+  assign ctx_port_load = (state == S_SWEEP_READ) | (state == S_SWEEP_WRITE) | (state == S_SCAN) | (state == S_LOAD)
+                       | (state == S_RELOAD) | (state == S_WRITEBACK) | host_request
+                       | ctx_tag_valid[0] | ctx_tag_valid[1] | ~rst_n;
+
+  clock_gate u_ctx_port_gate (
+    .clk_in  (clk),
+    .enable  (ctx_port_load),
+    .scan_en (scan_en),
+    .clk_out (ctx_port_clk)
+  );
+
+  always_ff @(posedge ctx_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_addr <= '0;
+      ctx_din <= '0;
+      for (int i = 0; i < 3; i++) begin
+        ctx_tag_word[i] <= '0;
+        ctx_tag_anchor[i] <= '0;
+      end
+      ctx_write_anchor <= '0;
+    end else begin
       if (dp_ctx_read || dp_ctx_write) begin
         ctx_addr <= dp_ctx_addr;
         ctx_din <= dp_ctx_wdata;
@@ -1462,22 +1504,35 @@ module tracker (
         ctx_addr <= host_mem_addr[7:0];
         ctx_din <= host_mem_wdata;
       end
-      ctx_tag_valid <= {ctx_tag_valid[1:0], dp_ctx_read | (host_ctx_grant & ~host_mem_we)};
-      ctx_tag_host <= {ctx_tag_host[1:0], ~dp_ctx_read & host_ctx_grant};
       ctx_tag_word[0] <= dp_ctx_tag;
       ctx_tag_anchor[0] <= dp_ctx_addr[7:3];
       for (int i = 1; i < 3; i++) begin
         ctx_tag_word[i] <= ctx_tag_word[i-1];
         ctx_tag_anchor[i] <= ctx_tag_anchor[i-1];
       end
-      ctx_write_anchor_valid <= dp_ctx_write;
       ctx_write_anchor <= dp_ctx_addr[7:3];
+    end
+  end
 
-      // CIR ports
-      cir0_wen <= dp_cir_write & ~dp_cir_macro;
-      cir1_wen <= dp_cir_write & dp_cir_macro;
-      cir0_ren <= host_cir_grant & ~host_mem_we & ~host_mem_addr[9];
-      cir1_ren <= host_cir_grant & ~host_mem_we & host_mem_addr[9];
+  // CIR address, row and read tags
+  assign cir_port_load = (state == S_CIR) | host_request | cir_tag_valid[0] | cir_tag_valid[1] | ~rst_n;
+
+  clock_gate u_cir_port_gate (
+    .clk_in  (clk),
+    .enable  (cir_port_load),
+    .scan_en (scan_en),
+    .clk_out (cir_port_clk)
+  );
+
+  always_ff @(posedge cir_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cir_addr <= '0;
+      cir_din <= '0;
+      for (int i = 0; i < 3; i++) begin
+        cir_tag_select[i] <= '0;
+      end
+      cir_write_anchor <= '0;
+    end else begin
       if (dp_cir_write) begin
         cir_addr <= dp_cir_addr;
       end else if (host_cir_grant) begin
@@ -1491,31 +1546,35 @@ module tracker (
       if (dp_cir_write) begin
         cir_din[63:32] <= tap_data;
       end
-      cir_tag_valid <= {cir_tag_valid[1:0], host_cir_grant & ~host_mem_we};
       cir_tag_select[0] <= {host_mem_addr[9], host_mem_addr[0]};
       cir_tag_select[1] <= cir_tag_select[0];
       cir_tag_select[2] <= cir_tag_select[1];
-      cir_write_anchor_valid <= dp_cir_write;
       cir_write_anchor <= blink_anchor;
+    end
+  end
 
-      // Host handshake: a write is acknowledged at once, a read with its data
-      host_write_ack <= (host_ctx_grant | host_cir_grant) & host_mem_we;
-      host_mem_ack <= host_write_ack | (ctx_return & ctx_tag_host[2]) | cir_return;
-      if (ctx_return && ctx_tag_host[2]) begin
-        host_mem_rdata <= ctx_dout;
-      end else if (cir_return) begin
-        case (cir_tag_select[2])
-          2'b00: host_mem_rdata <= cir0_dout[31:0];
-          2'b01: host_mem_rdata <= cir0_dout[63:32];
-          2'b10: host_mem_rdata <= cir1_dout[31:0];
-          default: host_mem_rdata <= cir1_dout[63:32];
-        endcase
-      end
-      if (host_ctx_grant || host_cir_grant) begin
-        host_busy <= 1'b1;
-      end else if (host_mem_ack) begin
-        host_busy <= 1'b0;
-      end
+  // Read data for the host
+  assign readback_load = (ctx_return & ctx_tag_host[2]) | cir_return | ~rst_n;
+
+  clock_gate u_readback_gate (
+    .clk_in  (clk),
+    .enable  (readback_load),
+    .scan_en (scan_en),
+    .clk_out (readback_clk)
+  );
+
+  always_ff @(posedge readback_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_mem_rdata <= '0;
+    end else if (ctx_return && ctx_tag_host[2]) begin
+      host_mem_rdata <= ctx_dout;
+    end else begin
+      case (cir_tag_select[2])
+        2'b00: host_mem_rdata <= cir0_dout[31:0];
+        2'b01: host_mem_rdata <= cir0_dout[63:32];
+        2'b10: host_mem_rdata <= cir1_dout[31:0];
+        default: host_mem_rdata <= cir1_dout[63:32];
+      endcase
     end
   end
 
