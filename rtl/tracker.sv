@@ -327,6 +327,8 @@ module tracker (
   logic        release_running;
   logic        release_cold;
   logic [15:0] release_count;
+  logic        release_start;
+  logic        release_end;
 
   // Clock gates and the conditions that open them
   logic        alu_active;
@@ -359,6 +361,10 @@ module tracker (
   logic        cir_port_clk;
   logic        readback_load;
   logic        readback_clk;
+  logic        statistics_load;
+  logic        statistics_clk;
+  logic        release_load;
+  logic        release_clk;
 
   // Stream events and abort conditions
   assign stream_event = stream_break | fe_lost | fifo_overflow;
@@ -780,8 +786,6 @@ module tracker (
       abort <= 1'b0;
       search_start <= 1'b0;
       rpt_wr_en <= 1'b0;
-      stat_blinks_detected <= '0;
-      stat_blinks_missed <= '0;
     end else begin
       arm <= 1'b0;
       abort <= 1'b0;
@@ -975,15 +979,11 @@ module tracker (
         S_UPDATE: begin
           if (update_done) begin
             if (result_detected) begin
-              stat_blinks_detected <= stat_blinks_detected + 16'd1;
               if (blink_state != STATE_COLD && blink_state != STATE_ACQUIRING) begin
                 report_arrival <= 1'b1;
               end
-            end else begin
-              stat_blinks_missed <= stat_blinks_missed + 16'd1;
-              if (blink_state == STATE_TRACKED && ctx_miss >= 4'd2) begin
-                report_lost <= 1'b1;
-              end
+            end else if (blink_state == STATE_TRACKED && ctx_miss >= 4'd2) begin
+              report_lost <= 1'b1;
             end
             word_count <= '0;
             state <= S_WRITEBACK;
@@ -1593,31 +1593,68 @@ module tracker (
   end
 
   // Release statistics from the SFD decision to acc_release
+  assign release_start = (state == S_WAIT) & sfd;
+  assign release_end = release_running & acc_release & ~release_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_running <= 1'b0;
+    end else if (release_start) begin
+      release_running <= 1'b1;
+    end else if (release_end || soft_reset || bist_hold) begin
+      release_running <= 1'b0;
+    end
+  end
+
+  assign release_load = release_running | release_start | ~rst_n;
+
+  clock_gate u_release_gate (
+    .clk_in  (clk),
+    .enable  (release_load),
+    .scan_en (scan_en),
+    .clk_out (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
       release_cold <= 1'b0;
       release_count <= '0;
+    end else if (release_start) begin
+      release_cold <= blink_state != STATE_TRACKED;
+      release_count <= 16'd1;
+    end else if (release_count != 16'hFFFF) begin
+      release_count <= release_count + 16'd1;
+    end
+  end
+
+  // Statistics counters, at the end of an update and of a release
+  assign statistics_load = ((state == S_UPDATE) & (phase == 2'd3)) | (release_running & acc_release) | ~rst_n;
+
+  clock_gate u_statistics_gate (
+    .clk_in  (clk),
+    .enable  (statistics_load),
+    .scan_en (scan_en),
+    .clk_out (statistics_clk)
+  );
+
+  always_ff @(posedge statistics_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stat_blinks_detected <= '0;
+      stat_blinks_missed <= '0;
       stat_tracked_release <= '0;
       stat_cold_search <= '0;
     end else begin
-      if (release_running && release_count != 16'hFFFF) begin
-        release_count <= release_count + 16'd1;
+      if (update_done && result_detected) begin
+        stat_blinks_detected <= stat_blinks_detected + 16'd1;
       end
-      if (state == S_WAIT && sfd) begin
-        release_running <= 1'b1;
-        release_cold <= blink_state != STATE_TRACKED;
-        release_count <= 16'd1;
-      end else if (release_running && acc_release) begin
-        release_running <= 1'b0;
-        if (release_cold && release_count > stat_cold_search) begin
-          stat_cold_search <= release_count;
-        end
-        if (!release_cold && release_count > stat_tracked_release) begin
-          stat_tracked_release <= release_count;
-        end
-      end else if (soft_reset || bist_hold) begin
-        release_running <= 1'b0;
+      if (update_done && !result_detected) begin
+        stat_blinks_missed <= stat_blinks_missed + 16'd1;
+      end
+      if (release_end && release_cold && release_count > stat_cold_search) begin
+        stat_cold_search <= release_count;
+      end
+      if (release_end && !release_cold && release_count > stat_tracked_release) begin
+        stat_tracked_release <= release_count;
       end
     end
   end
