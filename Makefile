@@ -26,7 +26,8 @@ GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 
 .PHONY: all synth floorplan place cts route eco final gds signoff views \
   check-floorplan check-floorplan-case check-tm2 check-tm2-case check-scan check-scan-case \
-  scan-chains four-state four-state-netlist four-state-case power power-case sources picture check-layers check-layers-case early clean FORCE
+  scan-chains four-state four-state-netlist four-state-case power power-case power-breakdown-case \
+  sources picture check-layers check-layers-case early clean FORCE
 all: place check-floorplan
 
 # Stage hashes. A stage is redone when the content of its own inputs changes,
@@ -211,6 +212,8 @@ four-state-case:
 
 # Peak power of both cases and static IR drop at each, on the final layout.
 # Both must stay within 1.6%, which is the requirement on the larger one.
+# Then the power of both cases at the typical corner and of the tracked
+# blinks at the fast corner, by class, unit and macro.
 POWER := build/power
 power: $(RESULTS)/6_final.odb
 	python3 scripts/power_activity.py --run "+test=workload" --from peak_start_ns --to peak_end_ns --saif $(POWER)/workload.saif
@@ -220,12 +223,24 @@ power: $(RESULTS)/6_final.odb
 	POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/bist POWER_CORNER=fast \
 	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl
 	python3 scripts/ir_drop_map.py $(POWER)/bist --png $(POWER)/ir_drop_bist.png
+	POWER_ACTIVITY=$(POWER)/workload.nets POWER_OUT=$(POWER)/workload POWER_CORNER=typ \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl
+	POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/bist POWER_CORNER=typ \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl
+	POWER_ACTIVITY=$(POWER)/workload.nets POWER_OUT=$(POWER)/workload POWER_CORNER=fast \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl
 
 # The IR check must fail at three times the measured activity
 power-case: $(RESULTS)/6_final.odb
 	$(call fails_with,FLW-0962,build/cases/power.log, \
 	  POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/case POWER_CORNER=fast POWER_ACTIVITY_SCALE=3 \
 	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl)
+
+# The classes of the breakdown must fail to add up when one is left out
+power-breakdown-case: $(RESULTS)/6_final.odb
+	$(call fails_with,FLW-0958,build/cases/power_breakdown.log, \
+	  POWER_ACTIVITY=$(POWER)/workload.nets POWER_OUT=$(POWER)/case POWER_CORNER=typ POWER_BREAKDOWN_OMIT=clock \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl)
 
 sources: $(RESULTS)/6_final.odb
 	openroad -no_init -no_splash -exit scripts/power_sources.tcl
@@ -338,8 +353,8 @@ signoff: $(RESULTS)/kollam_tdoa.gds
 	exit $$status
 
 OWN_CHECKS := check-floorplan check-floorplan-case check-tm2 check-tm2-case check-scan check-scan-case \
-  four-state four-state-netlist four-state-case power power-case check-layers check-layers-case \
-  check-pinout check-pinout-case check-capture check-capture-case
+  four-state four-state-netlist four-state-case power power-case power-breakdown-case \
+  check-layers check-layers-case check-pinout check-pinout-case check-capture check-capture-case
 
 clean:
 	rm -rf $(WORK_HOME) $(HASHES)

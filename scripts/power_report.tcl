@@ -12,6 +12,11 @@ set odb [setting POWER_ODB $results/6_final.odb]
 set activity [setting POWER_ACTIVITY build/power/bist.nets]
 set corner [setting POWER_CORNER fast]
 set out [setting POWER_OUT build/power]
+foreach {input path} [list database $odb activity $activity] {
+  if {![file exists $path]} {
+    utl::error FLW 952 "no $input $path"
+  }
+}
 file mkdir $out
 
 # Liberty of the corner: cells, pads and SRAMs
@@ -33,21 +38,33 @@ foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
 set supply_volts [dict get $names volts]
 
 # Layout and parasitics: sign-off's own extraction of the corner where it
-# has run, else the flow's. A database without detailed routing gets the
-# global router's estimate, which is only good for trying the scripts.
+# has run, else the flow's. A routed database must have them, and so must a
+# file named in POWER_SPEF. A database without detailed routing gets an
+# estimate from its global routes, or from placement where it has none,
+# which is only good for trying the scripts.
 set spef build/signoff/kollam_tdoa/parasitics/[dict get $names signoff].spef
 if {![file exists $spef]} {
   set spef $results/6_final.spef
 }
 set spef [setting POWER_SPEF $spef]
+if {[info exists ::env(POWER_SPEF)] && ![file exists $spef]} {
+  utl::error FLW 953 "no parasitics $spef"
+}
 read_db $odb
 if {[file exists $spef]} {
   read_spef $spef
   puts "power_report: parasitics from $spef"
+} elseif {[grt::have_detailed_routes]} {
+  utl::error FLW 954 "$odb is routed, but there are no parasitics $spef"
 } else {
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -global_routing
-  puts "power_report: no $spef, parasitics estimated from global routes"
+  if {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "power_report: no $spef, parasitics estimated from global routes"
+  } else {
+    estimate_parasitics -placement
+    puts "power_report: no $spef and no global routes, parasitics estimated from placement"
+  }
 }
 
 # Board loads and edge rates only. With the clocks of the constraints
@@ -98,6 +115,9 @@ puts [format "power_report: %d of %d pins annotated (%.2f%%)" [expr {$pins - [ll
 set stream [open $out/unannotated_$corner.txt w]
 puts $stream [join $missed \n]
 close $stream
+if {$annotated < 95.0} {
+  utl::error FLW 955 "$activity annotates only [format %.2f $annotated]% of the pins"
+}
 
 # Totals by group
 report_power > $out/power_$corner.rpt
