@@ -1386,8 +1386,16 @@ in the chip. On r11's routed layout it misses by 1.166 ns (run record
 "Release run r11"), because the clock pad's fall arc at the 1.5 ns TCK edge
 takes 1.78 ns there and the output pad 3.43 ns into 3.25 pF. The run record
 "jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,
-clock path or enable path closes it. ``jtag_tms`` and ``jtag_tdi`` have
-50 - 20 - 0.2 = 29.8 ns.
+clock path or enable path closes it.
+
+``jtag_tms`` and ``jtag_tdi`` change on the falling edge too, at the tester or
+at the TDO of the device ahead of ours in a chain (IEEE 1149.1), and the TAP
+samples them on the next rising edge. With 20 ns outside the pins they have
+25 - 20 - 0.2 = 4.8 ns from the pin, plus the ``tck`` tree's insertion delay
+at the TAP registers (about 0.8 ns at the slow corner), for the input pad
+(about 1.7 ns with a 1.5 ns falling edge), the TAP's next-state and shift
+logic and the register's setup. Their input delay therefore counts from the
+falling edge, and their hold check from the rising edge 25 ns earlier.
 
 Tester budget
 -------------
