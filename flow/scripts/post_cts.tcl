@@ -190,8 +190,21 @@ proc arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-# Nets below a clock net through buffers, with the register clock pins and
-# clock gates that they reach
+# Clock pins of flip-flops and latches, as Liberty marks them, looked up once
+# for each master and pin
+set ::register_clocks {}
+proc register_clock {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::register_clocks $key]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    dict set ::register_clocks $key [expr {$lib_pin ne "" && [get_property $lib_pin is_register_clock]}]
+  }
+  return [dict get $::register_clocks $key]
+}
+
+# Nets below a clock net through buffers, with the clock pins of flip-flops
+# and latches and the clock gates that they reach. The SRAM clock pins hang
+# on early branches of their own, set below, so they are left out here.
 proc walk_tree {root} {
   set nets {}
   set registers {}
@@ -214,7 +227,7 @@ proc walk_tree {root} {
         }
       } elseif {[string match sg13g2_*lgcp* $master]} {
         lappend gates $inst
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {![[$inst getMaster] isBlock] && [register_clock $iterm]} {
         lappend registers $iterm
       }
     }
@@ -471,8 +484,9 @@ dict for {name group} $groups {
     [$buffer getName] [arrival $pin] $target $register_mean]
 }
 
-# Registers that the tree builder left on a trunk net, or at the far end of a
-# long wire, see a slow clock edge. Each gets a buffer of its own beside it.
+# Flip-flops and latches that the tree builder left on a trunk net, or at the
+# far end of a long wire, see a slow clock edge. Each gets a buffer of its own
+# beside it.
 # A trunk's wire grows in routing, so its registers are buffered whatever
 # their estimate.
 # The edge there is set by the wire more than the cell, so it is about the
