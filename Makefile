@@ -20,12 +20,11 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_relea
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_timing.tcl eco_route.tcl)
-CLOCK_PIN_SCRIPTS := flow/scripts/eco_clock_pins.tcl
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
 GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 
 .PHONY: all synth floorplan place cts route eco final gds signoff views \
-  check-floorplan check-floorplan-case check-tm2 check-tm2-case check-scan check-scan-case \
+  check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
   scan-chains four-state four-state-netlist four-state-case power power-case power-breakdown-case \
   sources picture check-layers check-layers-case early clean FORCE
 all: place check-floorplan
@@ -44,7 +43,6 @@ $(eval $(call stage_hash,place,$(PLACE_SCRIPTS) flow/config.mk))
 $(eval $(call stage_hash,cts,$(CTS_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,route,$(ROUTE_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,eco,$(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
-$(eval $(call stage_hash,clock_pins,$(CLOCK_PIN_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,final,$(FINAL_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,gds,$(GDS_SCRIPTS)))
 
@@ -77,9 +75,11 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(HASHES)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
+# A tree that leaves a clock pin on a trunk is not kept
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(HASHES)/cts.sha
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	$(call check_clock_pins,$@) || { rm -f $@; exit 1; }
 
 # Global route, antennas, detailed route and filler cells. The routed
 # database is kept under its own name, because the timing ECO replaces
@@ -113,29 +113,9 @@ $(RESULTS)/5_route_eco.odb: $(RESULTS)/5_route_routed.odb $(HASHES)/eco.sha
 	done
 	cp $(RESULTS)/eco_routed.odb $@
 
-# Clock pins that the tree's hook left on a trunk net (the lockup latches)
-# get a buffer beside them on the ECO database. The step works in a results
-# folder of its own, so that the ECO's routing and checks serve unchanged and
-# the ECO's own files stay as they were.
-CLOCK_PINS := $(RESULTS)/clock_pins
-CLOCK_RUN = $(ORFS) run RESULTS_DIR=$(CLOCK_PINS) REPORTS_DIR=$(CLOCK_PINS) RUN_LOG_NAME_STEM
-$(RESULTS)/5_route_clock.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/clock_pins.sha
-	rm -rf $(CLOCK_PINS)
-	mkdir -p $(CLOCK_PINS)
-	cp $(RESULTS)/5_route_eco.odb $(CLOCK_PINS)/clock_work.odb
-	cp $(RESULTS)/eco_*_start.slack $(RESULTS)/eco_*_repair.slack $(CLOCK_PINS)/
-	ECO_INPUT=clock_work.odb ECO_OUTPUT=clock_work.odb $(CLOCK_RUN)=eco_clock_pins RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_pins.tcl
-	ECO_INPUT=clock_work.odb ECO_OUTPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_RUN)=eco_clock_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
-	ECO_INPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_RUN)=eco_clock_extract RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
-	for mode in $(ECO_MODES); do \
-	  ECO_INPUT=clock_routed.odb ECO_MODE=$$mode ECO_REPAIR=0 $(ECO_ENV) \
-	    $(CLOCK_RUN)=eco_clock_check_$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
-	done
-	cp $(CLOCK_PINS)/clock_routed.odb $@
-
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route_clock.odb $(HASHES)/final.sha
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/final.sha
 	$(ORFS) clean_finish
-	cp $(RESULTS)/5_route_clock.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -167,6 +147,18 @@ check-floorplan: $(RESULTS)/3_place.odb
 check-floorplan-case: $(RESULTS)/3_place.odb
 	$(call fails_with,floorplan checks failed,build/cases/floorplan.log, \
 	  FLOORPLAN_CASE=tests/cases/floorplan_broken.tcl openroad -no_init -no_splash -exit -threads 8 scripts/check_floorplan.tcl)
+
+# Clock pins of flip-flops, latches and macros on a trunk of the clock tree,
+# on the tree's database and on the final one
+check_clock_pins = CLOCK_PINS_DB=$(1) openroad -no_init -no_splash -exit scripts/check_clock_pins.tcl
+check-clock-pins: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb
+	$(call check_clock_pins,$(RESULTS)/4_cts.odb)
+	$(call check_clock_pins,$(RESULTS)/6_final.odb)
+
+# The check must fail on a tree with one lockup latch moved back onto its trunk
+check-clock-pins-case: $(RESULTS)/4_cts.odb
+	$(call fails_with,1 clock pins on,build/cases/clock_pins.log, \
+	  CLOCK_PINS_CASE=tests/cases/clock_pin_on_trunk.tcl $(call check_clock_pins,$<))
 
 $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 	@true
@@ -352,7 +344,7 @@ signoff: $(RESULTS)/kollam_tdoa.gds
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-OWN_CHECKS := check-floorplan check-floorplan-case check-tm2 check-tm2-case check-scan check-scan-case \
+OWN_CHECKS := check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
   four-state four-state-netlist four-state-case power power-case power-breakdown-case \
   check-layers check-layers-case check-pinout check-pinout-case check-capture check-capture-case
 
