@@ -427,12 +427,16 @@ changes they needed went in as one batch before the closure run.
        registers on trunks, but finds them by their ``CLK`` pin and so
        passed over the latches.
      - medium
-     - A stage after the ECO gives every clock pin still on a trunk a
-       buffer beside it and routes and checks the change with the ECO's
-       scripts (r11: one latch, 188 to 42 ps at the slow corner on our own
-       extraction).
+     - The tree's hook finds the clock pins of flip-flops and latches
+       alike by Liberty's register-clock attribute and gives each one on a
+       trunk a buffer beside it. A check on the tree's database, which stops
+       the build, and on the final one fails on any clock pin left on a
+       trunk. On r11 a stage after the ECO buffered the latch instead (188
+       to 42 ps at the slow corner on our own extraction).
      - the sign-off of r11, whose clock check passes 32 of 32 items once
-       the latch is buffered (run record "Release run r11")
+       the latch is buffered (run record "Release run r11");
+       ``make check-clock-pins`` and its failing case, a tree with one
+       latch moved back onto its trunk
 
 Open findings
 -------------
@@ -494,14 +498,7 @@ of the specification, and each is listed with its reason.
    * - The three SRAM wrappers repeat the BIST stage's port map (about 25
        lines), the three SRAM models of the testbench repeat one shape, and
        the scan stitcher and the chain writer share about 25 lines of
-       chain walking. The clock-pin stage repeats the ECO's supply
-       connection of held cells (8 lines) and the Makefile's check loop.
-     - The RTL, the stitcher and the ECO's scripts are frozen with the
-       build. A change there would rebuild the chip for no change in
-       function.
+       chain walking.
+     - The RTL and the stitcher are frozen with the build. A change there
+       would rebuild the chip for no change in function.
      - ``duplicates`` on the tree
-   * - The tree's hook buffers registers left on a clock trunk but finds
-       them by their ``CLK`` pin, so it passes over the lockup latches.
-     - The clock-pin stage after the ECO buffers them instead (R34). A
-       change in the hook would rebuild the tree and every stage after it.
-     - the clock-pin stage's log on r11 (one latch)
