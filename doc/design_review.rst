@@ -438,6 +438,89 @@ changes they needed went in as one batch before the closure run.
        ``make check-clock-pins`` and its failing case, a tree with one
        latch moved back onto its trunk
 
+Power plan of release 1.1
+-------------------------
+
+Release 1.1 adds clock gates and changes the clock tree, which changes the
+architecture, so the power plan in the specification (Power) was reviewed
+before the RTL changed, in the same way: concrete cases worked through the
+plan and the RTL of 1.0, and only faults that could be shown. R35 to R40
+are its findings. R41 to R43 are faults of release 1.0 found since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R35
+     - P5 opened the gate of an SRAM wrapper's output register one cycle
+       after the BIST sequencer's ``bist_ren``. A BIST read reaches the
+       macro's pins a cycle later, through the BIST stage, so the register
+       would load one cycle early: at the start of March element 2 the read
+       of address 0 would compare address 255's data from element 1, and
+       every macro would fail at address 0.
+     - high
+     - The gate's enable is one flip-flop on the read enable at the macro's
+       pins, functional or BIST (``macro_bist_ren``), so it opens in the
+       cycle after any read reaches the macro.
+     - every bench run's BIST and ``+test=tap +sram_fault=each``; a variant
+       with the sequencer's ``bist_ren`` fails all twelve bench runs ("MBIST
+       run 0, acc_ram0: first failing address 1, expected 0")
+   * - R36
+     - P4 opened the lag array's magnitude pipeline only while results shift
+       out (``emitting``). The last two results of each pass are then still
+       in stages 1 and 2, so 32 of 64 tracked and 254 of 508 cold
+       magnitudes and taps would be wrong.
+     - high
+     - The enable is ``emitting``, ``m1_valid`` or ``m2_valid``.
+     - the workload and smoke runs, which compare every report and CIR
+       window with the model
+   * - R37
+     - The plan gave a gate's enable more than 4 ns. On 1.0's tree the
+       gates' clocks arrive 0.80 to 1.65 ns ahead of their registers' and
+       ``sg13g2_slgcp_1`` needs about 0.5 ns of setup, which leaves about
+       3.9 ns after the launching register at the slow corner. The
+       first-path peak bank's enable held a 23-bit compare (2.3 ns).
+     - medium
+     - Enables are decodes of state and a few flags; data compares stay in
+       the registers' data path behind the gate. The specification gives
+       the budget.
+     - sign-off setup at every ``GATE`` pin of 1.1
+   * - R38
+     - The plan counted 12 uW for each gated flip-flop, the whole tree's
+       share. The trunks and dummy loads keep running when leaves are
+       gated, so about 9.6 uW stops on 1.0's tree and about 7.1 uW after P1.
+     - low
+     - The savings of P2 to P5 are restated after P1.
+     - ``make power`` on 1.1
+   * - R39
+     - OpenSTA takes a macro's read energy with the product of the duties of
+       ``MEN``, ``REN`` and ``!WEN``, although ``MEN`` and ``REN`` are one
+       net. Each accumulator macro reads about 1.7 mW low in the window, and
+       P6 would be credited with 2.4 mW instead of 1.6 mW.
+     - low
+     - ``make power`` gives the macros' power from their counted accesses
+       beside OpenSTA's, and the target is judged on the counted figure.
+     - ``make power`` on 1.0 and 1.1
+   * - R40
+     - The plan said the chains keep their length. P5 and P6 add flip-flops.
+     - low
+     - The chains are balanced and written again from 1.1's database.
+     - ``make check-scan`` and the chain file of 1.1
+   * - R41
+     - ``jtag_tms`` and ``jtag_tdi`` were timed from the rising edge of TCK,
+       which gave them 29.8 ns inside the pins. A tester, or the device
+       before this one in a chain, changes them on the falling edge (IEEE
+       1149.1), so 4.8 ns are left before the capturing rising edge.
+     - medium
+     - The input delays count from the falling edge, and the specification
+       (JTAG) derives the budget.
+     - sign-off setup and hold on both inputs at both corners on 1.1
+
 Open findings
 -------------
 
@@ -499,6 +582,8 @@ of the specification, and each is listed with its reason.
        lines), the three SRAM models of the testbench repeat one shape, and
        the scan stitcher and the chain writer share about 25 lines of
        chain walking.
-     - The RTL and the stitcher are frozen with the build. A change there
-       would rebuild the chip for no change in function.
+     - A shared file would break the rule of one module per file, and an
+       interface would change the ports of three parents, so the wrappers
+       keep their explicit port maps. The testbench is locked, and the
+       stitcher and the chain writer did not change in 1.1.
      - ``duplicates`` on the tree
