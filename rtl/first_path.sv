@@ -254,10 +254,9 @@ module first_path (
             align_count <= align_count - 6'd1;
           end
         end
-        COLD_PRODUCT: begin
-          step <= step + 5'd1;
-        end
+        // COLD_PRODUCT, the only other state in which the gate opens
         default: begin
+          step <= step + 5'd1;
         end
       endcase
     end

@@ -177,6 +177,8 @@ module host_regs #(
   logic         read_enable;
   logic         request_clock;
   logic         request_enable;
+  logic         write_issue;
+  logic         fetch_issue;
 
   assign tx_byte = tx_word[63:56];
 
@@ -466,6 +468,8 @@ module host_regs #(
   assign write_value = {write_word, rx_byte};
 
   // Memory request issue: a pending context write goes ahead of a fetch
+  assign write_issue = !bist_hold && write_pending && !write_strobe;
+  assign fetch_issue = !bist_hold && fetch_pending && !fetch_request;
   assign issue_anchor = fetch_select ? fetch_address[9:5] : fetch_address[7:3];
   assign issue_new_run = ~watch_valid | (watch_select != fetch_select) | (watch_anchor != issue_anchor);
   assign watch_hit = watch_valid
@@ -495,10 +499,10 @@ module host_regs #(
         if (host_mem_ack) begin
           host_mem_req <= 1'b0;
         end
-      end else if (!bist_hold && write_pending && !write_strobe) begin
+      end else if (write_issue) begin
         write_pending <= 1'b0;
         host_mem_req <= 1'b1;
-      end else if (!bist_hold && fetch_pending && !fetch_request) begin
+      end else if (fetch_issue) begin
         host_mem_req <= 1'b1;
         fetch_pending <= 1'b0;
         if (issue_new_run) begin
@@ -520,7 +524,7 @@ module host_regs #(
   end
 
   // Request and returned data, clocked while a request waits or is open
-  assign request_enable = !rst_n || host_mem_req || write_pending || fetch_pending;
+  assign request_enable = !rst_n || host_mem_req || write_issue || fetch_issue;
 
   clock_gate u_request_gate (
     .clk_in  (clk),
@@ -546,13 +550,13 @@ module host_regs #(
         fetch_data <= host_mem_rdata;
         fetch_dirty <= watch_written | watch_hit;
       end
-    end else if (!bist_hold && write_pending && !write_strobe) begin
+    end else if (write_issue) begin
       host_mem_sel <= 1'b0;
       host_mem_we <= 1'b1;
       host_mem_addr <= {2'd0, write_address};
       host_mem_wdata <= write_data;
       outstanding_fetch <= 1'b0;
-    end else if (!bist_hold && fetch_pending && !fetch_request) begin
+    end else begin
       host_mem_sel <= fetch_select;
       host_mem_we <= 1'b0;
       host_mem_addr <= fetch_address;

@@ -134,15 +134,14 @@ module mbist (
     end else begin
       clear <= 1'b0;
       case (state)
+        // The gate opens in IDLE only for a new request
         IDLE: begin
-          if (req_clk != req_seen) begin
-            req_seen   <= req_clk;
-            hold       <= 1'b1;
-            busy       <= 1'b1;
-            done       <= 1'b0;
-            wait_count <= 3'd0;
-            state      <= SETTLE;
-          end
+          req_seen   <= req_clk;
+          hold       <= 1'b1;
+          busy       <= 1'b1;
+          done       <= 1'b0;
+          wait_count <= 3'd0;
+          state      <= SETTLE;
         end
 
         // The hold reaches every unit's memory enables within a few cycles

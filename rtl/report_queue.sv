@@ -79,7 +79,7 @@ module report_queue (
   assign write_enable = !rst_n || do_write || clear;
   assign pointer_enable = !rst_n || do_write || do_pop || do_fetch || clear;
   assign head_enable = !rst_n || (fetch_pending[2] && !clear);
-  assign drop_enable = !rst_n || (do_drop && !clear);
+  assign drop_enable = !rst_n || (do_drop && !clear && drops != 16'hFFFF);
 
   // Handshake and flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,7 +140,7 @@ module report_queue (
   always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drops <= '0;
-    end else if (drops != 16'hFFFF) begin
+    end else begin
       drops <= drops + 16'd1;
     end
   end

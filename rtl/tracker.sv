@@ -1293,7 +1293,7 @@ module tracker (
   end
 
   // Sweep position and the word under rewrite
-  assign sweep_load = ((state == S_IDLE) & cold_pending) | ((state == S_SWEEP_WAIT) & ctx_return_dp)
+  assign sweep_load = ((state == S_IDLE) & cold_pending & ~bist_hold) | ((state == S_SWEEP_WAIT) & ctx_return_dp)
                     | (state == S_SWEEP_GAP) | ~rst_n;
 
   clock_gate u_sweep_gate (
@@ -1310,9 +1310,7 @@ module tracker (
     end else begin
       case (state)
         S_IDLE: begin
-          if (!bist_hold) begin
-            sweep_anchor <= '0;
-          end
+          sweep_anchor <= '0;
         end
         S_SWEEP_WAIT: begin
           sweep_word <= {ctx_dout[15:8], ctx_dout[3], ctx_dout[0]};
@@ -1606,7 +1604,7 @@ module tracker (
     end
   end
 
-  assign release_load = release_running | release_start | ~rst_n;
+  assign release_load = (release_running & (release_count != 16'hFFFF)) | release_start | ~rst_n;
 
   clock_gate u_release_gate (
     .clk_in  (clk),
@@ -1622,7 +1620,7 @@ module tracker (
     end else if (release_start) begin
       release_cold <= blink_state != STATE_TRACKED;
       release_count <= 16'd1;
-    end else if (release_count != 16'hFFFF) begin
+    end else begin
       release_count <= release_count + 16'd1;
     end
   end
