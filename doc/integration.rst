@@ -508,10 +508,10 @@ the search walked one row for up to 1,900 um before it tried the next, and
 commit 2eb2a10 searches eight rows at each step outward. The first sign-off
 of the r11 layout also found one clock pin over its limit, the lockup latch
 ``scan_lockup_0_0`` at 152.01 ps against 150 ps, because the clock tree had
-left it on an ``fe_clk`` trunk net. A stage after the ECO now gives such a
-pin a buffer of its own (the Kollam-TDOA design review, R34), and in the
-sign-off run above the slowest clock edge takes 40.5 ps at the typical
-corner.
+left it on an ``fe_clk`` trunk net. On r11 a stage after the ECO gave that
+latch a buffer of its own, and in the sign-off run above the slowest clock
+edge takes 40.5 ps at the typical corner. From release 1.1 the tree's hook
+buffers such a pin itself (the Kollam-TDOA design review, R34).
 
 Two more things are open. The current and drop of the pad ring's ``IOVDD``
 and ``IOVSS`` are unknown (the Kollam-TDOA peak power and IR drop report, Not

@@ -103,8 +103,8 @@ budget counts to its pin into the board load.
      - in
      - ``sg13g2_IOPadIn``
      - ``tck``
-     - sampled on the rising edge, valid 20 ns (40%) after the previous
-       rising edge
+     - change on the falling edge, valid 20 ns (40%) after it, sampled on
+       the next rising edge
    * - ``jtag_trst_n``
      - east
      - in

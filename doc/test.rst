@@ -82,8 +82,8 @@ pins. Times count from the rising edge of the clock named.
      - ``scan_en`` settles within one 40 ns tester cycle.
    * - JTAG, func and bist
      - ``jtag_tck``, 50 ns at the fastest
-     - ``jtag_tms`` and ``jtag_tdi`` change 0 to 20 ns after the rising edge
-       and are sampled at the next one. ``jtag_tdo`` changes after the
+     - ``jtag_tms`` and ``jtag_tdi`` change 0 to 20 ns after the falling
+       edge and are sampled at the next rising edge. ``jtag_tdo`` changes after the
        falling edge and is valid in the last 20 ns before the rising edge,
        where the tester strobes it. Outside ``test_mode`` it is driven only
        in Shift-IR and Shift-DR.
@@ -210,9 +210,9 @@ clock that opens it and its open phase. For example::
    0 - scan_lockup_0_0 fe_clk low lockup sg13g2_dllrq_1 434.40 413.91
    0 573 u_core.u_first_path.store[1][393]$_DFF_P_ clk rise flop sg13g2_sdfrbpq_1 376.08 379.89
 
-The latch in this example takes its clock through a buffer of its own
-(``clk_pin_buf_0``), because the clock tree left it on an ``fe_clk`` trunk
-net, where its clock edge was too slow.
+The latch in this example takes its clock through a buffer of its own,
+because the clock tree left it on an ``fe_clk`` trunk net, where its clock
+edge was too slow.
 
 The nine macros are not on the chains. BIST covers them.
 
