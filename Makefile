@@ -19,7 +19,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,die_size.tcl pad_ring.tcl scan_sw
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_release.tcl scan_stitch.tcl place_repair.tcl flow_checks.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
-ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_timing.tcl eco_route.tcl)
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_tdo_path.tcl eco_timing.tcl eco_route.tcl)
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
 GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 

@@ -62,7 +62,14 @@ check_placement -verbose
 # The old wires of cells next to a changed pin can leave that pin without a
 # way in (DRT-1231), so the nets of every cell within 2 um of a changed
 # cell's pins are routed again as well, on their old guides. Clock nets keep
-# their wires.
+# their wires, and so does the jtag_tdo path unless its own pins changed,
+# because its pad arcs alone exceed the budget and a rerouted wire there
+# shows in sign-off.
+source $::env(FLOW_SCRIPTS)/eco_tdo_path.tcl
+set kept {}
+foreach net [tdo_path_nets] {
+  dict set kept [$net getName] 1
+}
 set dbu [$block getDbUnitsPerMicron]
 set bin [expr {20 * $dbu}]
 set bins {}
@@ -96,7 +103,7 @@ dict for {name net} $nets {
           foreach other_iterm [$other getITerms] {
             set other_net [$other_iterm getNet]
             if {$other_net eq "NULL" || [$other_net isSpecial] || [$other_net getSigType] eq "CLOCK"
-                || [$other_net getWire] eq "NULL"} {
+                || [$other_net getWire] eq "NULL" || [dict exists $kept [$other_net getName]]} {
               continue
             }
             odb::dbWire_destroy [$other_net getWire]

@@ -198,9 +198,15 @@ if {$::env(ECO_REPAIR)} {
   # The jtag_tdo pad's own arcs exceed its budget (R14), so repair cannot
   # close it, and on r5 and r6 it upsized the enable register, which
   # legalization then moved about 240 um from its gate (-0.38 ns). Every
-  # cell in the pad's fan-in is held while the repair runs.
+  # cell in the pad's fan-in is held while the repair runs, and so is every
+  # other load on the path's nets, because a resized load moves and gets
+  # the path's nets routed again.
+  source $::env(FLOW_SCRIPTS)/eco_tdo_path.tcl
   set tdo_cells [get_cells -quiet [get_fanin -flat -only_cells -to [get_pins -quiet {u_pad_e_jtag_tdo/c2p u_pad_e_jtag_tdo/c2p_en}]]]
+  set tdo_nets [lmap net [tdo_path_nets] {get_nets [$net getName]}]
+  lappend tdo_cells {*}[get_cells -of_objects $tdo_nets]
   set_dont_touch $tdo_cells
+  set_dont_touch $tdo_nets
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$repair_args
 
   # A hold buffer on a net that also carries a setup miss only trades one
@@ -232,6 +238,7 @@ if {$::env(ECO_REPAIR)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) {*}$repair_args
   unset_disable_timing $radio_chains
   unset_dont_touch $tdo_cells
+  unset_dont_touch $tdo_nets
   foreach net $held {
     unset_dont_touch $net
   }
