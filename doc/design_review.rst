@@ -445,7 +445,7 @@ Release 1.1 adds clock gates and changes the clock tree, which changes the
 architecture, so the power plan in the specification (Power) was reviewed
 before the RTL changed, in the same way: concrete cases worked through the
 plan and the RTL of 1.0, and only faults that could be shown. R35 to R40
-are its findings. R41 to R43 are faults of release 1.0 found since.
+are its findings. R41 and R42 are faults of release 1.0 found since.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +519,24 @@ are its findings. R41 to R43 are faults of release 1.0 found since.
      - medium
      - The input delays count from the falling edge, and the specification
        (JTAG) derives the budget.
-     - sign-off setup and hold on both inputs at both corners on 1.1
+     - the rebuilt layout of 1.0 timed with the new constraints, slow and
+       fast corner, func and bist: ``jtag_tdi`` setup 1.92 and 2.98 ns,
+       ``jtag_tms`` 2.15 and 3.08 ns, hold over 25 ns; sign-off on 1.1
+   * - R42
+     - ``jtag_tdo`` lost 19.5 ps in 1.0's ECO (-1.1615 ns on the routed
+       database, -1.1810 ns after it, slow corner, func). The bist repair
+       upsized a side load on the TDO enable register's output, on an
+       estimate that replaced the extracted wire, and moved it; the net was
+       rerouted (14.2 to 15.5 fF) and the enable path slowed by 14 ps. The
+       TCK pad's net, never cleared by the ECO, grew 3 fF beside rerouted
+       neighbours (5.3 ps).
+     - low
+     - The ECO holds the nets of the ``jtag_tdo`` path and every cell on
+       them in repair, and keeps their wires in routing unless their own
+       pins changed.
+     - the ECO of the new scripts on 1.0's rebuilt routed database:
+       -1.169 ns, 12 of the 19.5 ps kept; the TCK net's 6.7 ps remain,
+       because the router also moves clock nets that the ECO leaves
 
 Open findings
 -------------

@@ -1395,7 +1395,12 @@ samples them on the next rising edge. With 20 ns outside the pins they have
 at the TAP registers (about 0.8 ns at the slow corner), for the input pad
 (about 1.7 ns with a 1.5 ns falling edge), the TAP's next-state and shift
 logic and the register's setup. Their input delay therefore counts from the
-falling edge, and their hold check from the rising edge 25 ns earlier.
+falling edge, and their hold check from the rising edge 25 ns earlier. On
+the rebuilt layout of 1.0 with these constraints, the worse of the two,
+``jtag_tdi``, keeps 1.92 ns of setup at the slow corner and 2.98 ns at the
+fast one in func and bist, and hold keeps more than 25 ns. The delay cells
+that 1.0's hold repair put on both inputs against the old constraint (1.37 ns
+on ``jtag_tdi``) are not needed any more.
 
 Tester budget
 -------------
