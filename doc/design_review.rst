@@ -505,7 +505,9 @@ are its findings. R41 and R42 are faults of release 1.0 found since.
      - low
      - ``make power`` gives the macros' power from their counted accesses
        beside OpenSTA's, and the target is judged on the counted figure.
-     - ``make power`` on 1.0 and 1.1
+       The drop analysis still takes OpenSTA's figure (open).
+     - ``make power`` on 1.0's rebuilt layout: 23.46 mW counted against
+       16.62 mW by OpenSTA in the window at the typical corner
    * - R40
      - The plan said the chains keep their length. P5 and P6 add flip-flops.
      - low

@@ -1132,9 +1132,13 @@ OpenSTA takes a macro's read energy with the probability of ``MEN & REN &
 !WEN``, which it forms as the product of the pins' duties, although ``MEN``
 and ``REN`` are one net. It therefore reads each accumulator macro about
 1.7 mW low in the window, and would credit P6 with 2.4 mW. ``make power``
-gives the macros' power from their counted accesses as well (reads and
-writes per second times the Liberty's energy per access), and the target and
-the drop are judged on that figure.
+gives the macros' power from their counted accesses as well (the clock pin's
+energy of each enable state in the Liberty, weighted by the reads, writes and
+idle cycles as counted), and the target is judged on that figure. The drop
+analysis still takes OpenSTA's figure for the macros, which reads the BIST
+window about 8 mW low at the typical corner. With 1.0's drop at 0.79% of the
+supply at 1.25 times the peak against 2%, that cannot break the limit, but
+it is an open item of the drop analysis.
 
 Clock gates
 -----------

@@ -342,18 +342,54 @@ foreach name $leaf_names {
 # Macro ports: enables per cycle from the duty of each registered enable.
 # The wrappers drive MEN as the OR of REN and WEN, so a read is a cycle with
 # REN and a write one with WEN. OpenSTA weighs the access energies by the
-# product of the pin duties instead.
+# product of the pin duties instead, which counts a read on a port whose MEN
+# and REN are one net only with the square of its duty. The counted figure
+# takes the clock pin's energy of each enable state from the macro's Liberty
+# with the accesses as counted, and replaces OpenSTA's weighting of the same
+# energies; the macros' other pins stay as OpenSTA has them.
+proc clock_energies {master port} {
+  global kit names clock_energy
+  set key $master/$port
+  if {[info exists clock_energy($key)]} {
+    return $clock_energy($key)
+  }
+  set path $kit/sg13g2_sram/lib/${master}_[dict get $names sram].lib
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set start [string first "pin(${port}_CLK)" $text]
+  if {$start < 0} {
+    utl::error FLW 959 "no pin ${port}_CLK in $path"
+  }
+  set end [string first "pin(" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set energies {}
+  foreach {all when rise fall} [regexp -all -inline \
+      {when\s*:\s*"([^"]*)";\s*rise_power\("scalar"\)\{\s*values \(([^)]*)\);\s*\}\s*fall_power\("scalar"\)\{\s*values \(([^)]*)\);} $body] {
+    set state [lmap enable {MEN WEN REN} {expr {[regexp "!${port}_$enable\\M" $when] ? 0 : 1}}]
+    dict set energies $state [expr {($rise + $fall) * 1e-12}]
+  }
+  if {[dict size $energies] != 8} {
+    utl::error FLW 959 "[dict size $energies] of 8 enable states of ${port}_CLK in $path"
+  }
+  set clock_energy($key) $energies
+  return $energies
+}
+
 set stream [open $out/breakdown_macros_$corner.txt w]
 puts $stream "Macro accesses and power at the $corner corner ($supply_volts V), activity $activity"
 puts $stream ""
-puts $stream [format "%-40s %-7s %9s %8s %8s %8s %10s %10s %12s %12s" macro port "clock MHz" MEN reads writes \
-  "STA reads" "STA writes" "dynamic mW" "leakage mW"]
+puts $stream [format "%-40s %-7s %9s %8s %8s %8s %10s %10s %12s %12s %12s" macro port "clock MHz" MEN reads writes \
+  "STA reads" "STA writes" "dynamic mW" "counted mW" "leakage mW"]
+set counted_macros 0.0
+set sta_macros 0.0
 foreach name $leaf_names {
   if {$kind($name) ne "macro"} {
     continue
   }
   lassign $power($name) internal switching leakage
-  set first 1
+  set counted [expr {$internal + $switching}]
+  set rows {}
   foreach port {A B A_BIST B_BIST} {
     set clock [$instance($name) find_pin ${port}_CLK]
     if {$clock eq "NULL"} {
@@ -366,18 +402,35 @@ foreach name $leaf_names {
     }
     set reads [expr {min($men, $ren)}]
     set writes [expr {min($men, $wen)}]
-    set row [format "%-40s %-7s %9.2f %8.4f %8.4f %8.4f %10.4f %10.4f" "" $port \
-      [expr {[lindex [pin_activity $clock] 0] / 2e6}] $men $reads $writes \
-      [expr {$men * $ren * (1.0 - $wen)}] [expr {$men * $wen * (1.0 - $ren)}]]
-    if {$first} {
-      set row [format "%-40s%s %12s %12s" $name [string range $row 40 end] \
-        [milliwatts [expr {$internal + $switching}]] [milliwatts $leakage]]
+    set edges [expr {[lindex [pin_activity $clock] 0] / 2.0}]
+    dict for {state energy} [clock_energies $cell_name($name) $port] {
+      lassign $state m w r
+      set sta_share [expr {($m ? $men : 1.0 - $men) * ($w ? $wen : 1.0 - $wen) * ($r ? $ren : 1.0 - $ren)}]
+      switch $state {
+        {1 0 1} {set share $reads}
+        {1 1 0} {set share $writes}
+        {1 0 0} {set share [expr {max(0.0, $men - $reads - $writes)}]}
+        {0 0 0} {set share [expr {1.0 - $men}]}
+        default {set share 0.0}
+      }
+      set counted [expr {$counted + $edges * $energy * ($share - $sta_share)}]
     }
-    puts $stream $row
-    set first 0
+    lappend rows [format "%-40s %-7s %9.2f %8.4f %8.4f %8.4f %10.4f %10.4f" "" $port \
+      [expr {$edges / 1e6}] $men $reads $writes \
+      [expr {$men * $ren * (1.0 - $wen)}] [expr {$men * $wen * (1.0 - $ren)}]]
   }
+  set row [lindex $rows 0]
+  puts $stream [format "%-40s%s %12s %12s %12s" $name [string range $row 40 end] \
+    [milliwatts [expr {$internal + $switching}]] [milliwatts $counted] [milliwatts $leakage]]
+  puts $stream [join [lrange $rows 1 end] \n]
+  set counted_macros [expr {$counted_macros + $counted}]
+  set sta_macros [expr {$sta_macros + $internal + $switching}]
 }
+puts $stream ""
+puts $stream [format "macros %s mW by OpenSTA, %s mW with counted accesses" [milliwatts $sta_macros] [milliwatts $counted_macros]]
 close $stream
+puts [format "power_breakdown: macros with counted accesses %s mW, OpenSTA %s mW" \
+  [milliwatts $counted_macros] [milliwatts $sta_macros]]
 
 # The clock pins' own share of each register. A second evaluation stops
 # every other pin of the registers but keeps its duty, so that the clock
@@ -559,10 +612,14 @@ puts $stream [join $root_lines \n]
 set difference [expr {100.0 * ($sum - $total) / $total}]
 set check [format "classes add up to %s mW, report_power gives %s mW, difference %.4f%%" \
   [milliwatts $sum] [milliwatts $total] $difference]
+set core [expr {$total - $class(pads) - $sta_macros + $counted_macros}]
+set core_line [format "core power, cells and macros with counted accesses: %s mW" [milliwatts $core]]
 puts $stream ""
 puts $stream $check
+puts $stream $core_line
 close $stream
 puts "power_breakdown: $check"
+puts "power_breakdown: $core_line"
 if {abs($difference) > 0.1} {
   utl::error FLW 958 "the classes miss the total by [format %.4f $difference]%, over 0.1%"
 }
