@@ -1,0 +1,179 @@
+Trial run r14 of release 1.1
+============================
+
+Run r14 builds the RTL and flow of release 1.1 (commit df596d4: the gates
+of P2 to P6, the clock tree of P1, the tree hook that finds latches and the
+falling-edge JTAG inputs) from an empty build folder, eight flow threads, to
+judge the power plan after the tree, before routing. The RTL changes of
+commit 51261ce, which only rewrite six gated blocks for branch coverage,
+came after it, as did the ECO's hold on the ``jtag_tdo`` path (a67b311).
+
+Power after the tree
+--------------------
+
+The activity is the workload run on r14's clock-tree netlist, the parasitics
+are estimated from placement, and both releases are measured with the same
+script on the same kind of database (``power_breakdown.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracked-blink window
+     - 1.0 (r13, tree)
+     - 1.1 (r14, tree)
+     - change
+   * - core power, counted macro accesses, typical
+     - 99.55 mW
+     - 54.29 mW
+     - -45.5%
+   * - core power, counted macro accesses, fast
+     - 125.65 mW
+     - 68.53 mW
+     - -45.5%
+   * - clock network, typical
+     - 66.61 mW
+     - 23.45 mW
+     - -64.8%
+   * - of it clock buffers and dummy loads
+     - 38.11 mW
+     - 10.80 mW
+     - 
+   * - of it register clock pins
+     - 28.40 mW
+     - 12.43 mW
+     - 
+   * - flip-flops without their clock pins
+     - 5.25 mW
+     - 5.01 mW
+     - 
+   * - combinational logic
+     - 4.21 mW
+     - 4.01 mW
+     - 
+   * - macros, counted accesses, typical
+     - 23.46 mW
+     - 21.79 mW
+     - -1.67 mW
+
+The target, 20% less than 1.0 at the typical corner, is met by more than
+twice over after the tree. By unit the tracker falls from 16.08 to
+2.26 mW, the first path from 5.82 to 1.09, the report queue from 2.98 to
+0.12 and the BIST controller from 2.05 to 0.05 mW. 55 gates now hold 87% of
+the tracker's flip-flops, 99.7% of the first path's and 97% of the report
+queue's, and those units' gates are closed in 98 to 100% of the window on
+average. The accumulator reads
+per macro fall from 88,420 to 76,336 in the window (P6), which the counted
+macro figure shows as 1.67 mW.
+
+Timing
+------
+
+After the tree the hook reported a setup WNS of -1.262 ns at the slow
+corner (``jtag_tdo``, as on 1.0) but a TNS of -4.892 ns against 1.0's
+-1.358, with 97 endpoints under the repair margin, and 1,627 hold buffers
+against 1.0's 480. The cause is the balance of the gated branches. The hook
+delays the free tree at its root until the latest gated branch is met (eight
+``buf_4``, free mean 2.157 to 3.085 ns) and then moves each early gate to a
+trunk tap whose arrival comes nearest its target. With 55 gates the taps do
+not serve them all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock pin (ns)
+     - target (ns)
+   * - ``u_first_path.u_search_gate``
+     - 2.968
+     - 2.274
+   * - ``u_tracker.u_cir_port_gate``
+     - 1.773
+     - 2.297
+   * - ``u_report_queue.u_head_gate``
+     - 3.104
+     - 2.340
+   * - ``u_coh_accumulator.u_steer_gate``
+     - 3.122
+     - 2.557
+
+The late search branch made hold repair put three delay cells (2 ns) on the
+first-path store outputs, which then cost ``mag_after`` 0.51 ns of setup,
+and the early ``cir_port_clk`` left the tracker's CIR data registers
+0.29 ns short. The global routing stage's repair then met all of these: it
+ended at a setup WNS of -1.24 ns (``jtag_tdo``) with 29 endpoints under
+its 0.25 ns margin (1.0: 14), hold at -0.08 ns before the hold stage, and
+no overflow. Detailed routing was still running when this record was
+written, so r14 has no routed or signed-off figure.
+
+Checks on the RTL
+-----------------
+
+Sign-off's bench, coverage and mutants on the RTL of 1.1 (``--only``, the
+machine loaded by two flow runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 1.0
+     - 1.1 at df596d4
+     - 1.1 at 51261ce
+   * - bench
+     - 17 of 17
+     - 17 of 17, every figure equal
+     - 17 of 17, every figure equal
+   * - lines
+     - 98.5%
+     - 98.6%
+     - 98.6%
+   * - branches
+     - 96.8%
+     - 96.6%
+     - 97.1%
+   * - mutants, all
+     - 27 of 30
+     - 26 of 30
+     - 26 of 30
+   * - mutants, control
+     - 16 of 20
+     - 14 of 20
+     - 15 of 20
+
+The six branches that only a closed gate made unreachable at df596d4 (a
+saturating count inside its gated block, a request issue whose last
+``else`` the gate's enable excluded, a default arm) were rewritten so that
+the gate's enable carries the condition, which took branch coverage above
+1.0's. The mutants are drawn from each expression's own text, so the new
+enables drew new mutants, and the bench, which is locked in this release,
+does not kill all of them. One fewer is killed in each group than on 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - surviving mutant (1.1 at 51261ce)
+     - why it survives
+   * - ``!rst_n`` left out of the MBIST controller's gate enable
+     - the term keeps the gate open in reset so that a simulation that
+       starts in reset without a falling edge still resets the registers
+       behind it; in silicon the reset is asynchronous and needs no clock.
+       The bench never reads the MBIST status before a BIST run
+   * - the MBIST request register ``req_seen`` not reset
+     - the bench's reset run does not make it differ from the synchronized
+       request, so no spurious BIST start shows
+   * - ``phase == 2'd3`` inverted where the tracker clears ``modulo_step``
+     - equivalent: the step count is read only in ``S_MODULO``, and the
+       last ``S_ARM_CALC`` operation clears it in phase 0 to 2 as well as in
+       phase 3 before that state; the proof did not finish on the loaded
+       machine
+   * - ``state == PATH_PRODUCT`` inverted in the first path's product gate
+     - the noise-floor product then stays at ``FP_MULT``, so the threshold is
+       the peak term alone, and every bench case gives the same first path
+       with it
+   * - 1.0's survivors: the derotator's ``go`` condition,
+       ``ctx_write_anchor_valid`` not reset, ``scan_en`` held at 0,
+       ``blink_anchor`` loaded at every drain cycle and the abort that
+       ignores the SFD
+     - as argued for 1.0 in the run record "Closure run r3"
+
+Not run on r14: routing to the end, the ECO, sign-off, the scan shift
+simulation, the gate-level simulations and the IR analysis.
