@@ -249,3 +249,33 @@ area after the stage; utilization counts cells and macros over the core.
      - 0 router violations; sign-off DRC clean; SIGNOFF OPEN; final DEF, netlist and recorded figures identical to r11's
      - 51.97% at the start, 60.7% after placement
      - r12.rst
+   * - r13
+     - 39c6efc, flow 07e7936 (1543628)
+     - synthesis to the final stage from an empty build folder on this machine, for the power breakdown of 1.0
+     - ECO check: -1.181 (``jtag_tdo``, own extraction); not signed off (sign-off's parasitics and power checks only: 143.57 mW in BIST)
+     - not read
+     - not read
+     - 0
+     - not run
+     - 61% after placement
+     - power_1_0.rst
+   * - tree trials
+     - 1543628 on r13's placed database
+     - the clock-tree stage alone, nine settings
+     - -1.264 (``jtag_tdo``) in every trial
+     - -1.33 to -1.36
+     - 0.054 to 0.074 (fast, placement)
+     - n/a
+     - n/a
+     - as r13
+     - tree_power.rst
+   * - r14
+     - df596d4
+     - synthesis to global routing from an empty build folder; detailed routing running at the record
+     - -1.262 after the tree, -1.24 at global routing (``jtag_tdo``)
+     - -4.89 after the tree
+     - 0.063 slow, 0.013 fast after the tree
+     - 0
+     - not run
+     - 62% after the tree (1.0: 64%)
+     - r14.rst
