@@ -1117,7 +1117,7 @@ are given after P1.
      - Accumulator reads in a search only for rows that meet a nonzero code
        element in at least one quad. A zero element adds nothing whatever the
        tap, so the results do not change.
-     - ``code_rotator``, ``coh_accumulator``
+     - ``code_rotator``, ``lag_array``
      - 1.6
      - a lookup of the code table on the row's index, one flip-flop; no gate
 
@@ -1166,10 +1166,20 @@ chains load like any other register. These rules hold for every gate:
   data path, not in its gate's enable. The enables are timed at the gate's
   ``GATE`` pin like any register input.
 
-P5 and P6 add ten flip-flops to the 9,769 of 1.0, so the eight chains grow to
-1,222 or 1,223 and are written again from the new database. Every result of
-the testbench, the gate-level simulations, coverage and mutants must stay as
-on 1.0 or better.
+The flip-flop count moves a little: P5 adds a read flag in each wrapper
+(synthesis merges the equal ones), P6 one flag, and the derotator drops a
+24-bit register that only held a steering value's triple. The trial build
+r14 has 9,751 flip-flops against 1.0's 9,769, so the eight chains are
+written again from the new database. Every result of the testbench, the
+gate-level simulations, coverage and mutants must stay as on 1.0 or better.
+
+On the trial build r14 after the tree, the window draws 54.3 mW at the
+typical corner against 99.6 mW for 1.0 on the same kind of database, both
+with counted macro accesses (run records "Power breakdown of 1.0" and
+"Trial run r14 of release 1.1"). The clock network falls from 66.6 to
+23.5 mW. The gated branches are not yet balanced with the free tree (1,627
+hold buffers after the tree against 480 on 1.0), which the next build must
+mend.
 
 Floorplan
 =========
