@@ -8,7 +8,7 @@ arrival reports and channel impulse responses over SPI, and a JTAG TAP runs
 memory BIST on the nine SRAM macros. The core runs at 140 MHz with 46,707
 cells after synthesis (r11) inside a ring of 64 pads.
 
-![Routed layout of kollam_tdoa after the timing ECO and the clock-pin stage, before seal ring and fill (run r11, the release build)](runs/layout.png)
+![Routed layout of kollam_tdoa after the timing ECO and the clock-pin stage, before seal ring and fill (run r11, the build of release 1.0)](runs/layout.png)
 
 The design is described in the Kollam-TDOA specification, its pins and
 registers in the Kollam-TDOA interface document, the bond pads in the
@@ -27,9 +27,11 @@ checked at the fast corner. Every figure marked r11 comes from the
 sign-off of r11 (`make signoff`, `--record`, twelve cores; run record
 "Release run r11", runs/signoff.csv) or, where the row says so, from our
 own checks that `make signoff` ran after it on the same layout. Run r12,
-one uninterrupted `make signoff` of the tag `v1.0` from an empty build
+one uninterrupted `make signoff` of version 1.0 (commit 1543628) from an empty build
 folder, gave every one of these figures again (run record "Release
-confirmation run r12"). Rows that name another run keep its figures.
+confirmation run r12"). Rows that name another run keep its figures. The
+table is release 1.0's. Main now carries release 1.1 (see below), which is
+not yet routed, so only the power row gives a figure of 1.1.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,6 +46,7 @@ confirmation run r12"). Rows that name another run keep its figures.
 | starting utilization | 52% | 51.97% of the frozen outline; 60.7% after scan and repair (`make check-floorplan`) | r11 |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | r11 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | our own run (`make power`): all-macro BIST 144.2 mW, the larger case, and back-to-back tracked blinks 116.9 mW at the fast corner (the Kollam-TDOA peak power and IR drop report); sign-off's power check passes (143.30 mW in its BIST window at the fast corner) | r11 |
+| core power in the tracked-blink window | release 1.1: at least 20% below 1.0 at the typical corner, same window and script | 1.0: 100.67 mW (r13, routed) and 99.55 mW (r13, after the tree); 1.1 trial: 54.29 mW after the tree, 45.5% below 1.0 on the same kind of database; cells and macros, macro power from counted accesses (`make power`; run records "Power breakdown of 1.0" and "Trial run r14 of release 1.1"); 1.1 is not yet routed | r13, r14 |
 | static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run: `VDD` 8.34 mV and `VSS` 7.54 mV in BIST, so 0.79% and 0.71% at 1.25 times; sign-off's IR check passes (`VDD` 8.26 mV, `VSS` 7.46 mV at the fast corner, so 0.78% and 0.71% at 1.25 times) | r11 |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | r11 |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | r11 |
@@ -60,9 +63,9 @@ confirmation run r12"). Rows that name another run keep its figures.
 
 ## Release 1.0
 
-Version 1.0 is the tag `v1.0` on main (commit 1543628). Its design and flow are those of
+Version 1.0 is commit 1543628 on main. Its design and flow are those of
 commit 07e7936, from which the layout r11 was built and signed off (run
-record "Release run r11"). The commits after 07e7936 up to the tag change
+record "Release run r11"). The commits after 07e7936 up to 1543628 change
 only documents, run records and the pending list's wording. The chip is
 **not signed off**: the full sign-off of r11 ended
 
@@ -93,7 +96,7 @@ routed ECO database, added the stage, and built the final stage, the GDS
 and the sign-off recorded here.
 
 Run r12 (run record "Release confirmation run r12") is one uninterrupted
-`make signoff` of the tag in a fresh clone with an empty build folder: the
+`make signoff` of that commit in a fresh clone with an empty build folder: the
 GDS after 3 h 37 min and the sign-off after 5 h 15 min. It repeats r11
 exactly. Every stage log gives the same figures, the final DEF and netlist
 are identical, and the sign-off ended with the same verdict, the same
@@ -101,6 +104,46 @@ text in every item but folder names, and the same recorded figures. Its
 own checks then ran for 70 minutes, passed, each failing case failed on
 its fault, and their output equals r11's line for line but for folder
 names and run times. The make target ended without an error.
+
+## Release 1.1, in progress
+
+Release 1.1 cuts the power of the tracked-blink window, with function,
+outline and timing targets unchanged. Release 1.0 spends 71% of that
+window's power in its clock network: a tree built of `sg13g2_buf_16`
+alone, and about 5,200 of 9,100 flip-flops on `clk` clocked in every cycle
+although most of them hold for thousands of cycles. The plan, its reviewed
+faults and their fixes are in the specification (Power) and the design
+review (R35 to R42). Main carries all of it:
+
+- the clock tree of `sg13g2_buf_4` leaves in 100 um clusters without dummy
+  loads (P1, run record "Clock tree power trials (P1)");
+- 48 new clock gates behind the `clock_gate` wrapper on the tracker, first
+  path, report queue, host registers, BIST controller, derotator,
+  accumulator, lag array and the nine SRAM wrappers' output registers
+  (P2 to P5), and accumulator reads in a search only for rows that meet a
+  nonzero code element (P6);
+- `make power` at the typical and the fast corner, with a breakdown by
+  class, unit and macro and the macros' power from their counted accesses;
+- the tree's hook finds latches too, and a check on the tree's database
+  (`make check-clock-pins`) replaces the clock-pin stage after the ECO;
+- `jtag_tms` and `jtag_tdi` timed from the falling edge of TCK, and the
+  ECO holds the `jtag_tdo` path.
+
+What has been run on 1.1: the bench passes 17 of 17 with every figure of
+1.0, coverage is 98.6% of lines and 97.1% of branches (1.0: 98.5% and
+96.8%), and mutants are 26 of 30 and 15 of 20 (1.0: 27 and 16; the new
+survivors sit on the new enables, and the bench is locked in this release;
+run record "Trial run r14 of release 1.1"). The trial build r14 draws
+54.29 mW in the window at the typical corner after the tree against
+99.55 mW for 1.0, but its gated branches are not balanced with the free
+tree yet (1,627 hold buffers after the tree against 480). Not yet done:
+that balance, a routed and signed-off build of 1.1 from a clean checkout,
+its views, and `signoff run --release`.
+
+Release 1.0 stays buildable from its commit: `git checkout 1543628` and
+`make signoff` in a fresh clone with an empty `build/`. On this machine the
+rebuild r13 of that commit differs from r11 in detail (its ECO changed 530
+nets against 477), so its figures are r13's own.
 
 ## Tools
 
@@ -127,7 +170,9 @@ on which it must fail: `check-scan` (shift simulation through every chain of
 the final netlist), `four-state` and `four-state-netlist` (no pad output or
 enable unknown after reset), `check-tm2` (TopMetal2 spacing beside wide lines),
 `check-floorplan` (floorplan and scan targets on the placed database),
-`power` (both peak cases and the static drop at each), `check-layers` (no
+`power` (both peak cases and the static drop at each at the fast corner, and
+the breakdown of the tracked-blink window at the typical and fast corners),
+`check-clock-pins` (no clock pin left on a trunk net of the tree), `check-layers` (no
 signal wire above Metal5), `check-capture` (scan capture with the tester's
 timing on the routed netlist, with SDF at both corners) and `check-pinout`
 (the pinout document against the DEF). `make read-views` reads every
@@ -137,7 +182,8 @@ hand-off view back with the tool that consumes it.
 
 Version 1.0 is released as stated above and is not signed off: two
 pending items stay open, `jtag_tdo` (R1, R14) and the signal-layer count
-of the bond-pad ports (`tool:`). The closure work from r7 to r11 is told in
+of the bond-pad ports (`tool:`). Version 1.1 is in progress on main and
+has no signed-off build yet (see Release 1.1, in progress). The closure work from r7 to r11 is told in
 the run records "Closure run r7" to "Release run r11", and its repetition from
 an empty build folder in "Release confirmation run r12", and in the design
 review's findings R15 to R34. Known weaknesses that break no limit of the
