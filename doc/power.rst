@@ -323,6 +323,17 @@ blinks on r11) are therefore estimates, and so are the totals, pad
 currents and drops that contain them, sign-off's included. This weighs most
 on the BIST figures, where the macros draw 38% of the power.
 
+OpenSTA also weighs those energies by the product of the enables' duties,
+although a port's ``MEN`` is one net with its ``REN`` or ``WEN``, and it
+takes reads and writes as independent where BIST never does both at once.
+On the rebuild r13 of 1.0 that reads the macros 6.84 mW low in the tracked
+blinks and about 8 mW low in BIST at the typical corner. ``make power`` now
+also gives the macros' power from their counted accesses and judges the
+power of the tracked blinks on it (run record "Power breakdown of 1.0"),
+but the drop analysis above still takes OpenSTA's figure. At 0.79% of the
+supply at 1.25 times the peak against 2%, the difference cannot break the
+limit.
+
 
 Not covered
 ===========
