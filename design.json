@@ -8,6 +8,7 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_bist_stage.sv",
+    "rtl/sram_read_register.sv",
     "rtl/time_base.sv",
     "rtl/gray_sync.sv",
     "rtl/fe_capture.sv",

@@ -27,8 +27,6 @@ module sram_1p_256x64 (
   logic        macro_bist_ren;
   logic [7:0]  macro_bist_addr;
   logic        macro_bist_data;
-  logic        read_last;
-  logic        dout_clk;
 
   // March C- writes solid backgrounds, so one bit of the BIST data is registered
   // here and spread over the word at the macro, which keeps the long wire to one load.
@@ -70,27 +68,17 @@ module sram_1p_256x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // The output register is clocked only in the cycle after a read reaches the macro pins.
-  // BIST reads count from macro_bist_ren, the stage's copy at the pin, because bist_ren
-  // itself is a cycle early.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_last <= 1'b0;
-    end else begin
-      read_last <= ren || macro_bist_ren;
-    end
-  end
-
-  clock_gate u_dout_gate (
-    .clk_in  (clk),
-    .enable  (read_last),
-    .scan_en (scan_en),
-    .clk_out (dout_clk)
+  // A read reaches the macro pins, functional or BIST. BIST counts from macro_bist_ren,
+  // the stage's copy at the pin, because bist_ren itself is a cycle early.
+  sram_read_register #(
+    .WIDTH (64)
+  ) u_read_register (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .read       (ren || macro_bist_ren),
+    .macro_dout (macro_dout),
+    .dout       (dout)
   );
-
-  // Read data register at the macro edge
-  always_ff @(posedge dout_clk) begin
-    dout <= macro_dout;
-  end
 
 endmodule
