@@ -21,6 +21,7 @@ file mkdir $out
 
 # Liberty of the corner: cells, pads and SRAMs
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set corner_names {
   slow {signoff slow_1p08V_125C stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C volts 1.08}
   typ {signoff typ_1p20V_25C stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C volts 1.20}
@@ -30,10 +31,36 @@ if {![dict exists $corner_names $corner]} {
   utl::error FLW 961 "POWER_CORNER is slow, typ or fast, not $corner"
 }
 set names [dict get $corner_names $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $names stdcell].lib
+
+# Cells from the flow's own Liberty, as in synthesis and timing. The kit's
+# newer release gives the same nominal pin capacitance but a range whose top
+# is typically 15% above it, and OpenSTA takes the power of a net there.
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $names stdcell].lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_[dict get $names io].lib
+
+# The SRAM Liberty gives the read data a rising_edge arc from the clock, and
+# OpenSTA then drops the activity that we set on those nets. We read a copy
+# in which that arc is combinational, since power uses no delay.
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_[dict get $names sram].lib
+  set stream [open $kit/sg13g2_sram/lib/${sram}_[dict get $names sram].lib]
+  set copy [open $out/${sram}_[dict get $names sram].lib w]
+  set read_data 0
+  set changed 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*bus\s*\(\s*(\w+)\s*\)} $line -> bus]} {
+      set read_data [string match {[AB]_DOUT} $bus]
+    }
+    if {$read_data && [regsub {(timing_type\s*:\s*)rising_edge} $line {\1combinational} line]} {
+      incr changed
+    }
+    puts $copy $line
+  }
+  close $stream
+  close $copy
+  if {$changed == 0} {
+    utl::error FLW 968 "no read data arc in the Liberty of $sram"
+  }
+  read_liberty $out/${sram}_[dict get $names sram].lib
 }
 set supply_volts [dict get $names volts]
 
