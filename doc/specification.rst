@@ -1013,10 +1013,10 @@ at the fast corner (see `Power grid`_).
 Where the power goes
 --------------------
 
-The run record "Power breakdown of 1.0" has the full tables. On release 1.0
-the window draws 92.9 mW at the typical corner on the clock-tree netlist with
-placement parasitics, 76.2 mW in cells and 16.6 mW in macros (117.2 mW at the
-fast corner, against 116.9 mW on the routed layout of r11):
+The run record "Power breakdown of 1.0" has the full tables. On release 1.0,
+rebuilt as r13 and routed, the window draws 100.2 mW at the typical corner in
+cells and macros, with the macros' power from their counted accesses
+(126.0 mW at the fast corner):
 
 .. list-table::
    :header-rows: 1
@@ -1026,30 +1026,30 @@ fast corner, against 116.9 mW on the routed layout of r11):
      - share
    * - clock tree buffers, all ``sg13g2_buf_16``, and their dummy loads
      - 38.1
-     - 41%
+     - 38%
    * - clock pins of flip-flops and latches
      - 28.4
-     - 31%
+     - 28%
    * - rest of the flip-flops
-     - 5.3
+     - 5.6
      - 6%
    * - combinational logic
-     - 4.2
-     - 5%
+     - 4.5
+     - 4%
    * - macros
-     - 16.6
-     - 18%
-   * - pads and leakage
-     - 0.2
+     - 23.5
+     - 23%
+   * - clock gates, clock pad nets, leakage
+     - 0.1
      - 0%
 
-The clock network takes 72%. About 5,200 of the 9,100 flip-flops on ``clk``
+The clock network takes 66%. About 5,200 of the 9,100 flip-flops on ``clk``
 are clocked in every cycle, although most of them hold their value for
 thousands of cycles: the tracker's 1,399 flip-flops draw 16.0 mW of clock
 power and load a few cycles per blink, and 1,171 flip-flops in other units
 have an enable that is asserted in fewer than 1% of the cycles. A clocked
 flip-flop costs about 12 uW at 140 MHz, 5 uW in its clock pin and 7 uW in its
-share of the tree. The four accumulator macros take 4.15 mW each, and 12,084
+share of the tree. The four accumulator macros take 5.86 mW each, and 12,084
 of their 88,420 reads per macro in the window are issued for rows that meet
 a zero code element and are not needed.
 
@@ -1173,11 +1173,11 @@ r14 has 9,751 flip-flops against 1.0's 9,769, so the eight chains are
 written again from the new database. Every result of the testbench, the
 gate-level simulations, coverage and mutants must stay as on 1.0 or better.
 
-On the trial build r14 after the tree, the window draws 54.3 mW at the
-typical corner against 99.6 mW for 1.0 on the same kind of database, both
+On the trial build r14 after the tree, the window draws 54.2 mW at the
+typical corner against 99.0 mW for 1.0 on the same kind of database, both
 with counted macro accesses (run records "Power breakdown of 1.0" and
-"Trial run r14 of release 1.1"). The clock network falls from 66.6 to
-23.5 mW. The gated branches are not yet balanced with the free tree (1,627
+"Trial run r14 of release 1.1"). The clock network falls from 66.0 to
+23.3 mW. The gated branches are not yet balanced with the free tree (1,627
 hold buffers after the tree against 480 on 1.0), which the next build must
 mend.
 

@@ -7,9 +7,10 @@ tracked-blink window of the workload run, from ``peak_start_ns`` 1,353,463 to
 ``peak_end_ns`` 2,144,317 ns (110,733 cycles of ``clk``), at the typical
 corner (1.20 V, 25 C) and at the fast corner (1.32 V, -40 C). The activity
 comes from the workload run on r13's final netlist (``power_activity.py``,
-99.61% of the pins annotated), the parasitics from the flow's extraction
+every pin annotated), the parasitics from the flow's extraction
 (``6_final.spef``) and the power from OpenSTA through
-``scripts/power_breakdown.tcl``, which ``make power`` now runs.
+``scripts/power_breakdown.tcl``, which ``make power`` now runs. The figures
+are those of the script as corrected below (Liberty).
 
 r13 is not a bit-for-bit repeat of r11 and r12 on the machine of those runs:
 its ECO changed 530 nets against 477, and sign-off's power check reads
@@ -26,8 +27,8 @@ By class
      - typical (mW)
      - fast (mW)
    * - clock buffers and inverters (1,903 ``sg13g2_buf_16``)
-     - 35.99
-     - 46.40
+     - 35.39
+     - 45.46
    * - dummy loads on clock nets
      - 2.70
      - 3.41
@@ -35,20 +36,20 @@ By class
      - 0.02
      - 0.02
    * - clock pins of flip-flops and latches
-     - 28.40
+     - 28.41
      - 34.10
    * - clock nets from the pads
      - 0.05
-     - 0.07
+     - 0.06
    * - rest of the flip-flops and latches
-     - 5.38
-     - 6.66
+     - 5.55
+     - 6.85
    * - combinational logic
-     - 4.65
-     - 5.90
+     - 4.49
+     - 5.66
    * - macros, by OpenSTA
-     - 16.62
-     - 21.69
+     - 16.67
+     - 21.75
    * - pads
      - 0.14
      - 0.18
@@ -56,20 +57,18 @@ By class
      - 0.02
      - 0.04
    * - total by OpenSTA (classes add up within 0.003%)
-     - 93.98
-     - 118.46
+     - 93.45
+     - 117.53
    * - core, cells and macros with counted accesses
-     - 100.67
-     - 126.89
+     - 100.15
+     - 125.96
 
-The clock network takes 71% at both corners. The BIST window draws
-113.3 mW at the typical corner by OpenSTA, 69.5 mW of it in the clock
-network and 41.3 mW in the macros.
+The clock network takes 71% at both corners.
 
 The clock-pin share of each register comes from a second evaluation in which
 every other pin of the registers keeps its duty but does not toggle, so that
 the register's internal power is that of its clock pin alone. OpenSTA's
-per-pin trace gives the same 28.40 mW.
+per-pin trace gives the same figure.
 
 By unit
 -------
@@ -90,85 +89,85 @@ the share of the window in which those gates are closed.
      - gated
      - off
    * - ``tracker``
-     - 16.24
-     - 16.19
+     - 16.10
+     - 16.05
      - 1,399
      - 0%
      - 
    * - ``coh_accumulator``
-     - 12.59
-     - 8.77
+     - 12.43
+     - 8.69
      - 808
      - 0%
      - 
    * - clock tree
-     - 7.62
-     - 7.62
+     - 7.52
+     - 7.52
      - 
      - 
      - 
    * - ``derotator``
-     - 6.72
-     - 5.51
+     - 6.65
+     - 5.46
      - 526
      - 0%
      - 
    * - ``sample_gearbox``
-     - 6.13
-     - 4.36
+     - 6.04
+     - 4.33
      - 412
      - 0%
      - 
    * - ``first_path``
-     - 5.84
-     - 5.41
+     - 5.80
+     - 5.37
      - 3,929
      - 89.6%
      - 98.1%
    * - ``acc_ram0`` to ``acc_ram3``, each
-     - 4.65 to 4.78, of which 4.15 in the macro
+     - 4.72 to 4.84, of which 4.17 in the macro
      - 0.16 to 0.38
      - 32 to 45
      - 0%
      - 
    * - ``host_regs``
-     - 4.25
-     - 4.21
+     - 4.22
+     - 4.18
      - 523
      - 23.5%
      - 100%
    * - ``lag_array``
-     - 4.02
-     - 3.62
+     - 3.98
+     - 3.59
      - 669
      - 53.2%
      - 88.4%
    * - ``report_queue``
-     - 3.10
      - 3.09
+     - 3.08
      - 251
      - 0%
      - 
    * - ``sample_fifo``
-     - 2.30
-     - 2.03
+     - 2.27
+     - 2.01
      - 422
      - 0%
      - 
    * - ``mbist``
-     - 2.05
-     - 2.01
+     - 2.03
+     - 2.00
      - 172
      - 0%
      - 
    * - ``time_sync``
-     - 1.40
-     - 1.35
+     - 1.39
+     - 1.34
      - 144
      - 0%
      - 
 
-The tracker's logic draws 0.05 mW in the window and its clock 16.2 mW. Of
+The tracker's logic draws 0.05 mW in the window and its clock 16.05 mW. Of
 the 9,769 flip-flops, 40.9% sit behind one of the seven gates of 1.0, most of
 them the first-path store.
 
@@ -217,7 +216,7 @@ Macros
      - 0.7985
      - 0.5918
      - 86.3%
-     - 5.85
+     - 5.86
    * - ``ctx_ram``
      - 1.2%
      - 0.0111
@@ -249,8 +248,8 @@ search: the others fetch rows that meet a zero code element. The context
 scan reads words 2 and 3 of anchors that word 0 has just shown disabled (616
 reads, about 0.02 mW). OpenSTA weighs the access energies by the product of
 the enables' duties, although ``MEN`` is one net with ``REN`` or ``WEN``, so
-it reads the macros 6.84 mW low at the typical corner (23.46 mW counted,
-16.62 mW by OpenSTA).
+it reads the macros 6.84 mW low at the typical corner (23.51 mW counted,
+16.67 mW by OpenSTA).
 
 What is estimated
 -----------------
@@ -263,7 +262,26 @@ What is estimated
   the same tool, so both releases are measured alike.
 - The simulation has no delays, so glitch power is left out, and the SRAMs'
   fast Liberty is at -55 C.
-- The figures of the clock-tree database (92.87 mW by OpenSTA, 99.55 mW with
+- The figures of the clock-tree database (92.35 mW by OpenSTA, 99.03 mW with
   counted accesses, at the typical corner) use parasitics estimated from
   placement. They lie within 1.2% of the final ones, which is why later
   changes are judged there first.
+
+Liberty
+-------
+
+The first version of the script read the kit's standard-cell Liberty, whose
+input pins carry a capacitance range with its top a median 15% above the
+nominal value, and OpenSTA charges a net's switching power at the top. It
+also read the SRAM Liberty as it is, whose read data have a rising-edge arc
+from the clock, and OpenSTA then drops the activity set on those 352 nets.
+Together they put our BIST figure of r13 at 144.53 mW against sign-off's
+143.57 mW, 0.67% high, mostly in the switching power of the clock buffers
+(the design review's Known weaknesses listed this since r9). The script now
+reads the flow platform's standard-cell Liberty, as synthesis, timing and
+sign-off do, and a copy of the SRAM Liberty in its output folder with that
+arc made combinational, and gives 143.48 mW, 0.07% under sign-off. What is
+left is the ``jtag_tdo`` pad, which the bench's pull-up holds high when the
+pad lets go while our trace has it low (0.15 mW on the I/O supply), and one
+toggle counted at the window's start. In the tracked blinks the correction
+moves the total from 93.98 to 93.45 mW at the typical corner.

@@ -13,7 +13,8 @@ Power after the tree
 
 The activity is the workload run on r14's clock-tree netlist, the parasitics
 are estimated from placement, and both releases are measured with the same
-script on the same kind of database (``power_breakdown.tcl``):
+script on the same kind of database (``power_breakdown.tcl``, with the
+Liberty correction of the run record "Power breakdown of 1.0"):
 
 .. list-table::
    :header-rows: 1
@@ -23,47 +24,47 @@ script on the same kind of database (``power_breakdown.tcl``):
      - 1.1 (r14, tree)
      - change
    * - core power, counted macro accesses, typical
-     - 99.55 mW
-     - 54.29 mW
-     - -45.5%
+     - 99.03 mW
+     - 54.18 mW
+     - -45.3%
    * - core power, counted macro accesses, fast
-     - 125.65 mW
-     - 68.53 mW
-     - -45.5%
+     - 124.72 mW
+     - 68.29 mW
+     - -45.2%
    * - clock network, typical
-     - 66.61 mW
-     - 23.45 mW
-     - -64.8%
+     - 66.02 mW
+     - 23.29 mW
+     - -64.7%
    * - of it clock buffers and dummy loads
-     - 38.11 mW
-     - 10.80 mW
+     - 37.51 mW
+     - 10.63 mW
      - 
    * - of it register clock pins
-     - 28.40 mW
+     - 28.41 mW
      - 12.43 mW
      - 
    * - flip-flops without their clock pins
-     - 5.25 mW
-     - 5.01 mW
+     - 5.42 mW
+     - 5.18 mW
      - 
    * - combinational logic
-     - 4.21 mW
-     - 4.01 mW
+     - 4.06 mW
+     - 3.86 mW
      - 
    * - macros, counted accesses, typical
-     - 23.46 mW
-     - 21.79 mW
-     - -1.67 mW
+     - 23.52 mW
+     - 21.84 mW
+     - -1.68 mW
 
 The target, 20% less than 1.0 at the typical corner, is met by more than
-twice over after the tree. By unit the tracker falls from 16.08 to
-2.26 mW, the first path from 5.82 to 1.09, the report queue from 2.98 to
-0.12 and the BIST controller from 2.05 to 0.05 mW. 55 gates now hold 87% of
+twice over after the tree. By unit the tracker falls from 15.94 to
+2.24 mW, the first path from 5.77 to 1.09, the report queue from 2.97 to
+0.12 and the BIST controller from 2.03 to 0.05 mW. 55 gates now hold 87% of
 the tracker's flip-flops, 99.7% of the first path's and 97% of the report
 queue's, and those units' gates are closed in 98 to 100% of the window on
 average. The accumulator reads
 per macro fall from 88,420 to 76,336 in the window (P6), which the counted
-macro figure shows as 1.67 mW.
+macro figure shows as 1.68 mW.
 
 Timing
 ------

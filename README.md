@@ -46,7 +46,7 @@ not yet routed, so only the power row gives a figure of 1.1.
 | starting utilization | 52% | 51.97% of the frozen outline; 60.7% after scan and repair (`make check-floorplan`) | r11 |
 | die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | r11 |
 | peak power | larger of back-to-back tracked blinks and all-macro BIST | our own run (`make power`): all-macro BIST 144.2 mW, the larger case, and back-to-back tracked blinks 116.9 mW at the fast corner (the Kollam-TDOA peak power and IR drop report); sign-off's power check passes (143.30 mW in its BIST window at the fast corner) | r11 |
-| core power in the tracked-blink window | release 1.1: at least 20% below 1.0 at the typical corner, same window and script | 1.0: 100.67 mW (r13, routed) and 99.55 mW (r13, after the tree); 1.1 trial: 54.29 mW after the tree, 45.5% below 1.0 on the same kind of database; cells and macros, macro power from counted accesses (`make power`; run records "Power breakdown of 1.0" and "Trial run r14 of release 1.1"); 1.1 is not yet routed | r13, r14 |
+| core power in the tracked-blink window | release 1.1: at least 20% below 1.0 at the typical corner, same window and script | 1.0: 100.15 mW (r13, routed) and 99.03 mW (r13, after the tree); 1.1 trial: 54.18 mW after the tree, 45.3% below 1.0 on the same kind of database; cells and macros, macro power from counted accesses (`make power`; run records "Power breakdown of 1.0" and "Trial run r14 of release 1.1"); 1.1 is not yet routed | r13, r14 |
 | static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run: `VDD` 8.34 mV and `VSS` 7.54 mV in BIST, so 0.79% and 0.71% at 1.25 times; sign-off's IR check passes (`VDD` 8.26 mV, `VSS` 7.46 mV at the fast corner, so 0.78% and 0.71% at 1.25 times) | r11 |
 | tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | r11 |
 | cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | r11 |
@@ -134,8 +134,8 @@ What has been run on 1.1: the bench passes 17 of 17 with every figure of
 96.8%), and mutants are 26 of 30 and 15 of 20 (1.0: 27 and 16; the new
 survivors sit on the new enables, and the bench is locked in this release;
 run record "Trial run r14 of release 1.1"). The trial build r14 draws
-54.29 mW in the window at the typical corner after the tree against
-99.55 mW for 1.0, but its gated branches are not balanced with the free
+54.18 mW in the window at the typical corner after the tree against
+99.03 mW for 1.0, but its gated branches are not balanced with the free
 tree yet (1,627 hold buffers after the tree against 480). Not yet done:
 that balance, a routed and signed-off build of 1.1 from a clean checkout,
 its views, and `signoff run --release`.
