@@ -445,7 +445,7 @@ Release 1.1 adds clock gates and changes the clock tree, which changes the
 architecture, so the power plan in the specification (Power) was reviewed
 before the RTL changed, in the same way: concrete cases worked through the
 plan and the RTL of 1.0, and only faults that could be shown. R35 to R40
-are its findings. R41 and R42 are faults of release 1.0 found since.
+are its findings. R41 to R43 are faults of release 1.0 found since.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +539,20 @@ are its findings. R41 and R42 are faults of release 1.0 found since.
      - the ECO of the new scripts on 1.0's rebuilt routed database:
        -1.169 ns, 12 of the 19.5 ps kept; the TCK net's 6.7 ps remain,
        because the router also moves clock nets that the ECO leaves
+   * - R43
+     - Our BIST power read 0.67% above sign-off's (r13: 144.53 against
+       143.57 mW), 0.93 mW of it in the switching power of the clock
+       buffers. Our script read the kit's newer cell Liberty, whose input
+       capacitance ranges top out a median 15% above nominal, where OpenSTA
+       charges switching power; sign-off reads the flow platform's. The
+       SRAM Liberty's clock arc on the read data also made OpenSTA drop the
+       activity of those 352 nets.
+     - low
+     - The power script reads the flow platform's cell Liberty and a copy of
+       the SRAM Liberty whose read-data arc is combinational.
+     - our BIST figure on r13 with the change: 143.48 mW against sign-off's
+       143.57 mW, every pin annotated (run record "Power breakdown of 1.0",
+       Liberty)
 
 Open findings
 -------------
@@ -569,12 +583,6 @@ of the specification, and each is listed with its reason.
      - Only the test time grows. The eight chains stay within one flip-flop
        of each other, which is the specification's bar.
      - ``make check-scan`` and the chain file of r11
-   * - Our own BIST power reads 0.7% above sign-off's (r11: 144.2 against
-       143.3 mW; r9: 144.2 against 143.2 mW), mostly in the core clock
-       tree's buffers.
-     - The cause is not traced. Both stay far below the drop limit (0.79%
-       of the supply at 1.25 times against 2% on r11).
-     - ``make power`` and sign-off power on r9 and r11
    * - The ECO takes out again the one or two drive buffers that find no
        free site (CIR0 ``dout[19]`` and ``dout[21]`` on r9, ACC2
        ``a_dout[6]`` on r10, none on r11).

@@ -74,7 +74,12 @@ every cycle, while the logic draws a little less than in the tracked blinks.
 The drop is therefore judged on BIST, and so are sign-off's own power and IR
 checks. Our BIST total on r11 is 0.95 mW above sign-off's 143.30 mW, with
 1.1 mW more in the cells and 0.14 mW less in the pads, while the macros
-agree. At 1.25 times the peak, the core draws 180.3 mW by our figure for r11
+agree. The cause was found on the rebuild r13 (the design review, R43): our
+script read the kit's newer cell Liberty, whose input capacitance ranges
+reach higher, and lost the activity of the SRAM read data. The script now
+reads the flow platform's Liberty, as sign-off does, and its BIST figure on
+r13 is 143.48 mW against sign-off's 143.57 mW. The r11 figures here are
+from the script before that change. At 1.25 times the peak, the core draws 180.3 mW by our figure for r11
 and 179.1 mW by sign-off's.
 
 
