@@ -119,26 +119,32 @@ machine loaded by two flow runs):
      - 1.0
      - 1.1 at df596d4
      - 1.1 at 51261ce
+     - 1.1 at 3908411
    * - bench
      - 17 of 17
+     - 17 of 17, every figure equal
      - 17 of 17, every figure equal
      - 17 of 17, every figure equal
    * - lines
      - 98.5%
      - 98.6%
      - 98.6%
+     - 98.6%
    * - branches
      - 96.8%
      - 96.6%
      - 97.1%
+     - 97.1%
    * - mutants, all
      - 27 of 30
+     - 26 of 30
      - 26 of 30
      - 26 of 30
    * - mutants, control
      - 16 of 20
      - 14 of 20
      - 15 of 20
+     - 14 of 20
 
 The six branches that only a closed gate made unreachable at df596d4 (a
 saturating count inside its gated block, a request issue whose last
@@ -146,13 +152,24 @@ saturating count inside its gated block, a request issue whose last
 the gate's enable carries the condition, which took branch coverage above
 1.0's. The mutants are drawn from each expression's own text, so the new
 enables drew new mutants, and the bench, which is locked in this release,
-does not kill all of them. One fewer is killed in each group than on 1.0:
+does not kill all of them. Commit 3908411, which puts the wrappers' gated
+output register in one module, moved the draw again. On it one fewer
+mutant is killed in the first group than on 1.0 and two fewer in the
+control group. This is a miss against 1.0 that stays listed, because the
+bench cannot be changed in this release:
 
 .. list-table::
    :header-rows: 1
 
-   * - surviving mutant (1.1 at 51261ce)
+   * - surviving mutant (1.1 at 3908411)
      - why it survives
+   * - ``ren`` held at 1 in the read flag of ``cir_ram1``'s output register
+     - the register is then clocked in every cycle, as on 1.0; its data is
+       read only two cycles after a read, so only the power changes, and the
+       proof that would set it aside did not finish on the loaded machine
+   * - the read flag of ``acc_ram1``'s output register not reset
+     - the flag is loaded in the first cycle after reset, and the register
+       it gates is read only two cycles after a read
    * - ``!rst_n`` left out of the MBIST controller's gate enable
      - the term keeps the gate open in reset so that a simulation that
        starts in reset without a falling edge still resets the registers
@@ -170,10 +187,9 @@ does not kill all of them. One fewer is killed in each group than on 1.0:
      - the noise-floor product then stays at ``FP_MULT``, so the threshold is
        the peak term alone, and every bench case gives the same first path
        with it
-   * - 1.0's survivors: the derotator's ``go`` condition,
-       ``ctx_write_anchor_valid`` not reset, ``scan_en`` held at 0,
-       ``blink_anchor`` loaded at every drain cycle and the abort that
-       ignores the SFD
+   * - as on 1.0: the derotator's ``go`` condition,
+       ``ctx_write_anchor_valid`` not reset, ``blink_anchor`` loaded at every
+       drain cycle and the abort that ignores the SFD
      - as argued for 1.0 in the run record "Closure run r3"
 
 Not run on r14: routing to the end, the ECO, sign-off, the scan shift

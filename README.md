@@ -131,9 +131,10 @@ review (R35 to R42). Main carries all of it:
 
 What has been run on 1.1: the bench passes 17 of 17 with every figure of
 1.0, coverage is 98.6% of lines and 97.1% of branches (1.0: 98.5% and
-96.8%), and mutants are 26 of 30 and 15 of 20 (1.0: 27 and 16; the new
-survivors sit on the new enables, and the bench is locked in this release;
-run record "Trial run r14 of release 1.1"). The trial build r14 draws
+96.8%), and mutants are 26 of 30 and 14 of 20 (1.0: 27 and 16), a listed
+miss: the new survivors sit on the new enables and read flags, and the
+bench is locked in this release (run record "Trial run r14 of release
+1.1"). The trial build r14 draws
 54.18 mW in the window at the typical corner after the tree against
 99.03 mW for 1.0, but its gated branches are not balanced with the free
 tree yet (1,627 hold buffers after the tree against 480). Not yet done:
