@@ -25,7 +25,7 @@ GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 
 .PHONY: all synth floorplan place cts route eco final gds signoff views \
   check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
-  scan-chains four-state four-state-netlist four-state-case power power-case power-breakdown-case \
+  scan-chains four-state four-state-netlist four-state-case power power-cts power-case power-breakdown-case \
   sources picture check-layers check-layers-case early clean FORCE
 all: place check-floorplan
 
@@ -221,6 +221,20 @@ power: $(RESULTS)/6_final.odb
 	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl
 	POWER_ACTIVITY=$(POWER)/workload.nets POWER_OUT=$(POWER)/workload POWER_CORNER=fast \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl
+
+# Power of the tracked blinks after the tree, on placement parasitics, to
+# judge a change before routing
+POWER_CTS := build/power_cts
+power-cts: $(RESULTS)/4_cts.odb
+	mkdir -p $(POWER_CTS)
+	echo "read_db $<; write_verilog $(POWER_CTS)/4_cts.v" > $(POWER_CTS)/netlist.tcl
+	openroad -no_init -no_splash -exit $(POWER_CTS)/netlist.tcl
+	python3 scripts/power_activity.py --netlist $(POWER_CTS)/4_cts.v --work $(POWER_CTS)/sim \
+	  --run "+test=workload" --from peak_start_ns --to peak_end_ns --saif $(POWER_CTS)/workload.saif
+	for corner in typ fast; do \
+	  POWER_ODB=$< POWER_ACTIVITY=$(POWER_CTS)/workload.nets POWER_OUT=$(POWER_CTS)/workload POWER_CORNER=$$corner \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl || exit 1; \
+	done
 
 # The IR check must fail at three times the measured activity
 power-case: $(RESULTS)/6_final.odb

@@ -64,21 +64,25 @@ foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM
 }
 set supply_volts [dict get $names volts]
 
-# Layout and parasitics: sign-off's own extraction of the corner where it
-# has run, else the flow's. A routed database must have them, and so must a
-# file named in POWER_SPEF. A database without detailed routing gets an
-# estimate from its global routes, or from placement where it has none,
-# which is only good for trying the scripts.
-set spef build/signoff/kollam_tdoa/parasitics/[dict get $names signoff].spef
-if {![file exists $spef]} {
-  set spef $results/6_final.spef
+# Layout and parasitics: for the final database sign-off's own extraction
+# of the corner where it has run, else the flow's; for another database
+# (POWER_ODB) only a file named in POWER_SPEF. A routed database must have
+# them. A database without detailed routing gets an estimate from its global
+# routes, or from placement where it has none, which serves to judge a
+# change before routing.
+set spef ""
+if {![info exists ::env(POWER_ODB)]} {
+  set spef build/signoff/kollam_tdoa/parasitics/[dict get $names signoff].spef
+  if {![file exists $spef]} {
+    set spef $results/6_final.spef
+  }
 }
 set spef [setting POWER_SPEF $spef]
 if {[info exists ::env(POWER_SPEF)] && ![file exists $spef]} {
   utl::error FLW 953 "no parasitics $spef"
 }
 read_db $odb
-if {[file exists $spef]} {
+if {$spef ne "" && [file exists $spef]} {
   read_spef $spef
   puts "power_report: parasitics from $spef"
 } elseif {[grt::have_detailed_routes]} {
@@ -87,10 +91,10 @@ if {[file exists $spef]} {
   source [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/setRC.tcl
   if {[grt::have_routes]} {
     estimate_parasitics -global_routing
-    puts "power_report: no $spef, parasitics estimated from global routes"
+    puts "power_report: no extracted parasitics, estimated from global routes"
   } else {
     estimate_parasitics -placement
-    puts "power_report: no $spef and no global routes, parasitics estimated from placement"
+    puts "power_report: no extracted parasitics and no global routes, estimated from placement"
   }
 }
 
