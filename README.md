@@ -163,6 +163,7 @@ bash .ci/run        # the test command: bench, coverage and mutants, four-state 
 make gds            # synthesis to the filled GDS in build/, each stage redone when its inputs' content changes
 make signoff        # the GDS, then the full sign-off run and our own checks
 make eco            # the timing ECO on the routed database, one repair session per mode
+make power-cts      # the tracked blinks' power after the tree, to judge a change before routing
 make views          # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF per corner, SDC per mode
 ```
 
