@@ -242,7 +242,7 @@ proc collect_taps {root} {
   set taps {}
   set free_loads {}
   foreach net [lindex [walk_tree $root] 0] {
-    if {[string match *_clkbuf [[[$net getFirstOutput] getInst] getName]]} {
+    if {[string match *_clkbuf [[[$net getFirstOutput] getInst] getName]] || [dict exists $::gate_tree_nets [$net getName]]} {
       continue
     }
     set loads [expr {[llength [$net getITerms]] - 1}]
@@ -310,10 +310,11 @@ proc move_input {iterm net_name} {
   dict incr free_loads $net_name -1
 }
 
-# Gated branches of clk. The tree builder balances the clock gates' inputs
-# with the registers, so each gated branch arrives late or early by its own
-# depth. A late branch is met by delaying the free tree at its root, an early
-# one by moving its gate further down the tree.
+# Gated branches of clk. The tree builder puts the clock gates on a tree of
+# their own, which reaches every gate at about the same time, so each gated
+# branch lags the free registers by its depth below the gate. The gates stay
+# where placement put them, beside their registers, and are evened out by
+# delay ahead of them once every other change to the tree is made.
 set clk_root [$block findNet [dict get $::clock_root_net clk]]
 lassign [walk_tree $clk_root] nets free_pins gates
 set free_root ""
@@ -330,59 +331,55 @@ if {$free_root eq ""} {
   utl::error FLW 972 "no root buffer of the register tree on [$clk_root getName]"
 }
 
-proc branch_offsets {gates free_mean} {
-  set offsets {}
+# Nets of the gates' own tree, kept out of the taps for the early branches
+set ::gate_tree_nets {}
+foreach iterm [$clk_root getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $free_root && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    foreach net [lindex [walk_tree [[$inst findITerm X] getNet]] 0] {
+      dict set ::gate_tree_nets [$net getName] 1
+    }
+  }
+}
+
+proc arrival_fast {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_min_rise]
+}
+
+# Mean arrival of the registers below each gate, less the gate's own, at the
+# slow corner and the fast one
+proc branch_depths {gates} {
+  set depths {}
   foreach gate $gates {
     set gated [lindex [walk_tree [[$gate findITerm GCLK] getNet]] 1]
-    set depth [expr {[mean [lmap pin $gated {arrival $pin}]] - [arrival [$gate findITerm CLK]]}]
-    dict set offsets [$gate getName] [list $depth [expr {$free_mean - $depth}]]
+    set clock_pin [$gate findITerm CLK]
+    dict set depths [$gate getName] [list \
+      [expr {[mean [lmap pin $gated {arrival $pin}]] - [arrival $clock_pin]}] \
+      [expr {[mean [lmap pin $gated {arrival_fast $pin}]] - [arrival_fast $clock_pin]}]]
   }
-  return $offsets
+  return $depths
 }
 
-set delay_count 0
-while {1} {
-  estimate_parasitics -placement
-  set free_mean [mean [lmap pin [lindex [walk_tree $clk_root] 1] {arrival $pin}]]
-  set late 0.0
-  dict for {name offset} [branch_offsets $gates $free_mean] {
-    set late [expr {max($late, [arrival [[$block findInst $name] findITerm CLK]] - [lindex $offset 1])}]
-  }
-  utl::info FLW 973 [format "free tree mean %.3f ns, latest gated branch %.3f ns behind it" $free_mean $late]
-  if {$late < 0.08 || $delay_count == 8} {
-    break
-  }
-  set input [$free_root findITerm A]
-  set net [$input getNet]
-  set delay [new_cell sg13g2_buf_4 clk_free_delay_$delay_count {*}[pin_point $input]]
-  set delayed [new_net clk_free_delay_$delay_count]
-  $input disconnect
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed
-  $input connect $delayed
-  incr delay_count
+proc free_means {root} {
+  set pins [lindex [walk_tree $root] 1]
+  return [list [mean [lmap pin $pins {arrival $pin}]] [mean [lmap pin $pins {arrival_fast $pin}]]]
 }
 
-collect_taps $clk_root
-dict for {name offset} [branch_offsets $gates $free_mean] {
-  set clock_pin [[$block findInst $name] findITerm CLK]
-  lassign $offset depth target
-  if {[arrival $clock_pin] > $target - 0.1} {
-    continue
-  }
-  lassign [choose_tap [pin_point $clock_pin] $target 0.0] tap predicted reach
-  move_input $clock_pin $tap
-  estimate_parasitics -placement
-  utl::info FLW 974 [format "%s moved to %s, %.0f um: clock pin %.3f ns for %.3f, branch depth %.3f ns" \
-    $name $tap $reach [arrival $clock_pin] $target $depth]
+# Gated branch against the free registers' mean at the slow corner
+proc branch_lag {gate depths free_mean} {
+  set depth [lindex [dict get $depths [$gate getName]] 0]
+  return [expr {[arrival [$gate findITerm CLK]] + $depth - $free_mean}]
 }
 
 # Early branches. Each SRAM gets a buffer beside its clock pins, because the
 # read path from DOUT needs the time. The host output registers get one too,
 # a little ahead of the mean but inside the 0.3 ns that port registers may
 # stand from it, because the output pads take most of the budget.
+# They come ahead of the gated branches, because their taps load the free
+# tree, and the delay at its root later moves them with it.
 estimate_parasitics -placement
-set register_mean [mean [lmap pin [get_pins [all_registers -clock clk -clock_pins]] {get_property $pin arrival_max_rise}]]
+set register_mean [lindex [free_means $clk_root] 0]
 
 set early {}
 foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
@@ -565,6 +562,210 @@ foreach net [$block getNets] {
   }
   fanout_tree $net $loads clk_split_[incr split] {sg13g2_buf_8 sg13g2_buf_8} [expr {$held ? 1 : 0}]
   utl::info FLW 982 "[$net getName]: [llength $loads] clock loads split into groups of eight"
+}
+
+# Gated branches evened out. The latest branch sets the delay at the free
+# tree's root, which every other gate then needs as well. While it lags by
+# more than 0.3 ns, its gate takes its clock from the nearest net further up
+# the gates' tree that can take a load (first_path's store, 3,520 registers,
+# lags about 0.9 ns).
+estimate_parasitics -placement
+set gates [lindex [walk_tree $clk_root] 2]
+set depths [branch_depths $gates]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set free_mean [lindex [free_means $clk_root] 0]
+  set latest [lindex [lsort -real -decreasing -index 1 [lmap gate $gates {
+    list $gate [branch_lag $gate $depths $free_mean]
+  }]] 0]
+  lassign $latest gate lag
+  if {$lag < 0.3} {
+    break
+  }
+  set clock_pin [$gate findITerm CLK]
+  set upper [$clock_pin getNet]
+  while {$upper ne $clk_root} {
+    set upper [[[[$upper getFirstOutput] getInst] findITerm A] getNet]
+    if {[llength [$upper getITerms]] <= 8} {
+      break
+    }
+  }
+  if {$upper eq $clk_root} {
+    break
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  utl::info FLW 970 [format "%s: branch %.3f ns behind the free tree, clock from %s" \
+    [$gate getName] $lag [$upper getName]]
+  estimate_parasitics -placement
+}
+
+# Delay at the free tree's root
+set delay_count 0
+while {1} {
+  set free_mean [lindex [free_means $clk_root] 0]
+  set late [tcl::mathfunc::max {*}[lmap gate $gates {branch_lag $gate $depths $free_mean}]]
+  utl::info FLW 973 [format "free tree mean %.3f ns, latest gated branch %.3f ns behind it" $free_mean $late]
+  if {$late < 0.06 || $delay_count == 8} {
+    break
+  }
+  set input [$free_root findITerm A]
+  set net [$input getNet]
+  set delay [new_cell sg13g2_buf_4 clk_free_delay_$delay_count {*}[pin_point $input]]
+  set delayed [new_net clk_free_delay_$delay_count]
+  $input disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $delayed
+  $input connect $delayed
+  incr delay_count
+  estimate_parasitics -placement
+}
+
+# Earlier gates get chains of buffers, not delay cells, because buffers
+# follow the tree from corner to corner
+proc add_clock_delay {input} {
+  set net [$input getNet]
+  set name clk_gate_delay_[incr ::gate_delay_index]
+  set buffer [new_cell sg13g2_buf_2 $name {*}[pin_point $input]]
+  set delayed [new_net $name]
+  $input disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $delayed
+  $input connect $delayed
+  dict set ::gate_tree_nets [$delayed getName] 1
+}
+
+proc remove_clock_delay {input} {
+  set buffer [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clk_gate_delay_* [$buffer getName]]} {
+    return 0
+  }
+  set delayed [$input getNet]
+  set net [[$buffer findITerm A] getNet]
+  $input disconnect
+  dict unset ::gate_tree_nets [$delayed getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  $input connect $net
+  return 1
+}
+
+# Shared part ahead of each leaf buffer that drives only gates, short of the
+# least that its gates need. A buffer there also slows the leaf buffer's
+# edge, so a leaf whose earliest gate then lags gives buffers back.
+set ::gate_delay_index 0
+set depths [branch_depths $gates]
+set free_mean [lindex [free_means $clk_root] 0]
+set leaves {}
+foreach gate $gates {
+  dict lappend leaves [[[$gate findITerm CLK] getNet] getName] $gate
+}
+set shared {}
+dict for {net_name members} $leaves {
+  set net [$block findNet $net_name]
+  if {[llength $members] < 2 || [llength [$net getITerms]] != [llength $members] + 1} {
+    continue
+  }
+  set need [tcl::mathfunc::min {*}[lmap gate $members {expr {-[branch_lag $gate $depths $free_mean]}}]]
+  set count [expr {int($need / 0.13 - 0.5)}]
+  set leaf_input [[[$net getFirstOutput] getInst] findITerm A]
+  for {set index 0} {$index < $count} {incr index} {
+    add_clock_delay $leaf_input
+  }
+  if {$count > 0} {
+    dict set shared $net_name [list $leaf_input $members]
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set depths [branch_depths $gates]
+  set free_mean [lindex [free_means $clk_root] 0]
+  set removed 0
+  dict for {net_name entry} $shared {
+    lassign $entry leaf_input members
+    set late [tcl::mathfunc::max {*}[lmap gate $members {branch_lag $gate $depths $free_mean}]]
+    if {$late > 0.03} {
+      incr removed [remove_clock_delay $leaf_input]
+    }
+  }
+  if {$removed == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+dict for {net_name entry} $shared {
+  lassign $entry leaf_input members
+  set count 0
+  set net [$leaf_input getNet]
+  while {[string match clk_gate_delay_* [[[$net getFirstOutput] getInst] getName]]} {
+    incr count
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  utl::info FLW 974 "$net_name: $count buffers shared by [llength $members] gates"
+}
+
+# Each gate's own chain, sized from its lag and trimmed in a few rounds with
+# the delay per buffer as measured
+set step {}
+for {set round 0} {$round < 5} {incr round} {
+  set depths [branch_depths $gates]
+  set free_mean [lindex [free_means $clk_root] 0]
+  set changed 0
+  set last_lag {}
+  foreach gate $gates {
+    set name [$gate getName]
+    set lag [branch_lag $gate $depths $free_mean]
+    if {![dict exists $step $name]} {
+      dict set step $name 0.1
+    }
+    # Half a buffer's delay either way is left alone, so that no chain swings
+    set ratio [expr {-$lag / [dict get $step $name]}]
+    set count [expr {$ratio >= 0 ? int($ratio + 0.45) : -int(0.45 - $ratio)}]
+    for {set index 0} {$index < $count} {incr index} {
+      add_clock_delay [$gate findITerm CLK]
+    }
+    set removed 0
+    while {$removed < -$count && [remove_clock_delay [$gate findITerm CLK]]} {
+      incr removed
+    }
+    set count [expr {$count > 0 ? $count : -$removed}]
+    if {$count != 0} {
+      dict set last_lag $name [list $lag $count]
+      incr changed [expr {abs($count)}]
+    }
+  }
+  utl::info FLW 974 "gate clock delays, round $round: $changed buffers added or removed"
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+
+  set depths [branch_depths $gates]
+  set free_mean [lindex [free_means $clk_root] 0]
+  dict for {name change} $last_lag {
+    lassign $change lag count
+    set measured [expr {([branch_lag [$block findInst $name] $depths $free_mean] - $lag) / $count}]
+    if {$measured > 0.05 && $measured < 0.25} {
+      dict set step $name $measured
+    }
+  }
+}
+
+# Gated branches as built
+lassign [free_means $clk_root] free_mean free_fast
+set depths [branch_depths $gates]
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  lassign [dict get $depths [$gate getName]] depth depth_fast
+  set buffers 0
+  set net [$clock_pin getNet]
+  while {[string match clk_gate_delay_* [[[$net getFirstOutput] getInst] getName]]} {
+    incr buffers
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  utl::info FLW 974 [format "%s: clock pin %.3f ns for %.3f, %d buffers, branch %+.3f ns slow %+.3f fast" \
+    [$gate getName] [arrival $clock_pin] [expr {$free_mean - $depth}] $buffers \
+    [expr {[arrival $clock_pin] + $depth - $free_mean}] \
+    [expr {[arrival_fast $clock_pin] + $depth_fast - $free_fast}]]
 }
 
 # Radio capture delays. Each radio register takes its data through a chain
