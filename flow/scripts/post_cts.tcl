@@ -477,8 +477,8 @@ dict for {name group} $groups {
 estimate_parasitics -placement
 dict for {name group} $groups {
   lassign $group buffer point pin target
-  utl::info FLW 976 [format "%-24s clock pin %.3f ns, target %.3f (registers' mean %.3f)" \
-    [$buffer getName] [arrival $pin] $target $register_mean]
+  utl::info FLW 976 [format "%-24s clock pin %.3f ns ahead of the free registers' mean, for %.3f" \
+    [$buffer getName] [expr {$register_mean - [arrival $pin]}] [expr {$register_mean - $target}]]
 }
 
 # Flip-flops and latches that the tree builder left on a trunk net, or at the
@@ -651,7 +651,7 @@ proc remove_clock_delay {input} {
 
 # Shared part ahead of each leaf buffer that drives only gates, short of the
 # least that its gates need. A buffer there also slows the leaf buffer's
-# edge, so a leaf whose earliest gate then lags gives buffers back.
+# edge, so a leaf with a gate that then lags gives buffers back.
 set ::gate_delay_index 0
 set depths [branch_depths $gates]
 set free_mean [lindex [free_means $clk_root] 0]
