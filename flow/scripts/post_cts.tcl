@@ -382,6 +382,7 @@ estimate_parasitics -placement
 set register_mean [lindex [free_means $clk_root] 0]
 
 set early {}
+set leads {}
 foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
   set inst [$block findInst $inst_name]
   set pins [lmap entry $::sram_clock_pins {
@@ -429,6 +430,7 @@ foreach entry $early {
     $pin connect $net
   }
   dict set groups $name [list $buffer $point [lindex $pins 0] [expr {$register_mean - $lead}] 0.18 "" 1e9]
+  dict set leads $name $lead
 }
 
 # Tap choice, then again with each buffer's delay as measured
@@ -441,9 +443,13 @@ for {set round 0} {$round < 6} {incr round} {
   }
   estimate_parasitics -placement
   collect_taps $clk_root
+
+  # The new loads slow the free tree itself, so its mean is taken again
+  set register_mean [lindex [free_means $clk_root] 0]
   set worst 0.0
   dict for {name group} $groups {
     lassign $group buffer point pin target delay best_tap best_error
+    set target [expr {$register_mean - [dict get $leads $name]}]
     set tap [[[$buffer findITerm A] getNet] getName]
     set actual [arrival $pin]
     set error [expr {$actual - $target}]
@@ -475,8 +481,10 @@ dict for {name group} $groups {
   }
 }
 estimate_parasitics -placement
+set register_mean [lindex [free_means $clk_root] 0]
 dict for {name group} $groups {
   lassign $group buffer point pin target
+  set target [expr {$register_mean - [dict get $leads $name]}]
   utl::info FLW 976 [format "%-24s clock pin %.3f ns ahead of the free registers' mean, for %.3f" \
     [$buffer getName] [expr {$register_mean - [arrival $pin]}] [expr {$register_mean - $target}]]
 }
