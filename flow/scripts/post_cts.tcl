@@ -630,9 +630,9 @@ while {1} {
 
 # Earlier gates get chains of buffers, not delay cells, because buffers
 # follow the tree from corner to corner
-proc add_clock_delay {input} {
+proc add_clock_delay {input {prefix clk_gate_delay}} {
   set net [$input getNet]
-  set name clk_gate_delay_[incr ::gate_delay_index]
+  set name ${prefix}_[incr ::gate_delay_index]
   set buffer [new_cell sg13g2_buf_2 $name {*}[pin_point $input]]
   set delayed [new_net $name]
   $input disconnect
@@ -710,6 +710,16 @@ dict for {net_name entry} $shared {
   }
   utl::info FLW 974 "$net_name: $count buffers shared by [llength $members] gates"
 }
+
+# A gate on a trunk or at the end of a long leaf wire sees a slow edge, so it
+# gets a buffer of its own beside it, which the chains below leave in place
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  if {[get_property [get_pins [$gate getName]/CLK] slew_max] > 0.14} {
+    add_clock_delay $clock_pin clk_gate_edge
+  }
+}
+estimate_parasitics -placement
 
 # Each gate's own chain, sized from its lag and trimmed in a few rounds with
 # the delay per buffer as measured
