@@ -1177,9 +1177,11 @@ On the trial build r14 after the tree, the window draws 54.2 mW at the
 typical corner against 99.0 mW for 1.0 on the same kind of database, both
 with counted macro accesses (run records "Power breakdown of 1.0" and
 "Trial run r14 of release 1.1"). The clock network falls from 66.0 to
-23.3 mW. The gated branches are not yet balanced with the free tree (1,627
-hold buffers after the tree against 480 on 1.0), which the next build must
-mend.
+23.3 mW. r14's tree left the gated branches out of balance with the free
+tree (1,627 hold buffers after the tree against 480 on 1.0). The tree's hook
+now pads each gate's clock input with a short chain of buffers beside the
+gate, which brings 54 of 55 gated branches within 0.1 ns of the free
+registers' mean at the slow corner on r14's placement (792 hold buffers).
 
 Floorplan
 =========

@@ -106,6 +106,53 @@ its 0.25 ns margin (1.0: 14), hold at -0.08 ns before the hold stage, and
 no overflow. Detailed routing was still running when this record was
 written, so r14 has no routed or signed-off figure.
 
+Balance of the gated branches
+-----------------------------
+
+The hook was reworked on copies of r14's placed database (the tree stage
+alone, four threads, seven trials). Each gate now stays where placement and
+the tree builder put it, on the tree that the builder makes for the gates,
+and its clock input takes a short chain of ``sg13g2_buf_2``, sized from the
+measured lag and trimmed in five rounds. Gates that share a leaf share the
+common part of their delay. The latest gate climbs the gates' tree instead
+of the whole free tree being delayed (three root buffers instead of seven),
+a gate with a slow clock edge gets one buffer beside it, and the balance
+runs after the early branches and trunk buffers, whose taps had slowed the
+free tree. Offsets are each gated branch's register mean against the free
+registers' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - offsets slow (ns)
+     - offsets fast (ns)
+     - setup at slow without ``jtag_tdo``
+     - hold buffers
+     - clock pins over 150 ps (typical)
+   * - r14 (old hook)
+     - -1.125 to +0.771
+     - -0.464 to +0.452
+     - -0.304 ns, 21 endpoints
+     - 1,627
+     - 32 (worst 0.458 ns)
+   * - reworked hook (trial 7)
+     - -0.039 to +0.141
+     - -0.125 to +0.046
+     - -0.004 ns, 2 endpoints
+     - 792
+     - 0 (worst 0.149 ns)
+
+54 of 55 gated branches lie within 0.1 ns of the free mean at the slow
+corner, the exception being the derotator's blink gate (+0.141 ns). Hold
+buffers are still above 1.0's 480: about 480 of them sit on scan inputs
+(``SCD``), about 280 on paths from a gated register into a free one, whose
+branch still comes out about 0.05 ns early at the fast corner, and about
+150 on SRAM write data. The SRAM early branches lead the free mean by 0.30
+to 0.52 ns (target 0.4) and the host output registers by 0.16 ns (target
+0.2). The reworked hook is on main; no build has yet taken it past the
+tree.
+
 Checks on the RTL
 -----------------
 

@@ -136,10 +136,12 @@ miss: the new survivors sit on the new enables and read flags, and the
 bench is locked in this release (run record "Trial run r14 of release
 1.1"). The trial build r14 draws
 54.18 mW in the window at the typical corner after the tree against
-99.03 mW for 1.0, but its gated branches are not balanced with the free
-tree yet (1,627 hold buffers after the tree against 480). Not yet done:
-that balance, a routed and signed-off build of 1.1 from a clean checkout,
-its views, and `signoff run --release`.
+99.03 mW for 1.0, but its tree left the gated branches out of balance
+(1,627 hold buffers after the tree against 480). The tree's hook on main
+now balances them with short buffer chains beside each gate (54 of 55
+branches within 0.1 ns, 792 hold buffers, on r14's placement), not yet
+taken past the tree. Not yet done: a routed and signed-off build of 1.1
+from a clean checkout, its views, and `signoff run --release`.
 
 Release 1.0 stays buildable from its commit: `git checkout 1543628` and
 `make signoff` in a fresh clone with an empty `build/`. On this machine the
