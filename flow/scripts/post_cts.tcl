@@ -24,6 +24,18 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A buffer beside a pin, between the pin and its net
+proc buffer_ahead {iterm master_name name} {
+  set net [$iterm getNet]
+  set buffer [new_cell $master_name $name {*}[pin_point $iterm]]
+  set buffered [new_net $name]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $iterm connect $buffered
+  return $buffer
+}
+
 proc centre {points} {
   set x 0.0
   set y 0.0
@@ -528,12 +540,7 @@ while {[llength $roots]} {
     if {$slew <= 0.14 && ![dict exists $trunks [$net getName]]} {
       continue
     }
-    set buffer [new_cell sg13g2_buf_4 clk_edge_buf_$index {*}[pin_point $pin]]
-    set buffered [new_net clk_edge_$index]
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered
-    $pin connect $buffered
+    buffer_ahead $pin sg13g2_buf_4 clk_edge_buf_$index
     incr index
     utl::info FLW 979 [format "%s: clock edge %.3f ns at the end of %s, buffered" \
       [get_full_name $sta_pin] $slew [$net getName]]
@@ -616,14 +623,7 @@ while {1} {
   if {$late < 0.06 || $delay_count == 8} {
     break
   }
-  set input [$free_root findITerm A]
-  set net [$input getNet]
-  set delay [new_cell sg13g2_buf_4 clk_free_delay_$delay_count {*}[pin_point $input]]
-  set delayed [new_net clk_free_delay_$delay_count]
-  $input disconnect
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $delayed
-  $input connect $delayed
+  buffer_ahead [$free_root findITerm A] sg13g2_buf_4 clk_free_delay_$delay_count
   incr delay_count
   estimate_parasitics -placement
 }
@@ -631,15 +631,8 @@ while {1} {
 # Earlier gates get chains of buffers, not delay cells, because buffers
 # follow the tree from corner to corner
 proc add_clock_delay {input {prefix clk_gate_delay}} {
-  set net [$input getNet]
-  set name ${prefix}_[incr ::gate_delay_index]
-  set buffer [new_cell sg13g2_buf_2 $name {*}[pin_point $input]]
-  set delayed [new_net $name]
-  $input disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $delayed
-  $input connect $delayed
-  dict set ::gate_tree_nets [$delayed getName] 1
+  buffer_ahead $input sg13g2_buf_2 ${prefix}_[incr ::gate_delay_index]
+  dict set ::gate_tree_nets [[$input getNet] getName] 1
 }
 
 proc remove_clock_delay {input} {
