@@ -782,7 +782,9 @@ Together the macros take 813,449 um2. The accumulator macros sit in
 ``tdoa_core``, the CIR and context macros in ``tracker`` and the queue macros
 in ``report_queue``. Each wrapper ties ``*_DLY`` high and the bit masks to
 all ones, brings out the BIST port and registers ``DOUT`` at the macro's edge,
-so a read issued in cycle t gives its data in cycle t+2. On a two-port macro,
+so a read issued in cycle t gives its data in cycle t+2. That register
+(``sram_read_register``) is clocked only in the cycle after a read reaches
+the macro's pins, functional or BIST (see `Power`_). On a two-port macro,
 port A reads and port B writes. Each wrapper also holds the BIST register
 stage of its macro (``sram_bist_stage``, see `Memory BIST`_), which takes
 ``rst_n`` and switches off the wrapper's assertion on the BIST entry while the
