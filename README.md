@@ -108,12 +108,12 @@ names and run times. The make target ended without an error.
 ## Release 1.1, in progress
 
 Release 1.1 cuts the power of the tracked-blink window, with function,
-outline and timing targets unchanged. Release 1.0 spends 71% of that
+outline and timing targets unchanged. Release 1.0 spends two thirds of that
 window's power in its clock network: a tree built of `sg13g2_buf_16`
 alone, and about 5,200 of 9,100 flip-flops on `clk` clocked in every cycle
 although most of them hold for thousands of cycles. The plan, its reviewed
 faults and their fixes are in the specification (Power) and the design
-review (R35 to R42). Main carries all of it:
+review (R35 to R43). Main carries all of it:
 
 - the clock tree of `sg13g2_buf_4` leaves in 100 um clusters without dummy
   loads (P1, run record "Clock tree power trials (P1)");
@@ -134,9 +134,8 @@ What has been run on 1.1: the bench passes 17 of 17 with every figure of
 96.8%), and mutants are 26 of 30 and 14 of 20 (1.0: 27 and 16), a listed
 miss: the new survivors sit on the new enables and read flags, and the
 bench is locked in this release (run record "Trial run r14 of release
-1.1"). The trial build r14 draws
-54.18 mW in the window at the typical corner after the tree against
-99.03 mW for 1.0, but its tree left the gated branches out of balance
+1.1"). The trial build r14 draws 54.18 mW in the window at the typical
+corner after the tree against 99.03 mW for 1.0, but its tree left the gated branches out of balance
 (1,627 hold buffers after the tree against 480). The tree's hook on main
 now balances them with short buffer chains beside each gate (54 of 55
 branches within 0.1 ns, 792 hold buffers, on r14's placement), not yet
