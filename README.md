@@ -76,7 +76,7 @@ Every check but two passed. The two open items are on the pending list
 
 | pending row | figure on r11 | cause |
 |---|---|---|
-| `slack:output_setup/*` | `jtag_tdo` misses setup by 1.166 ns in func and bist at the slow corner | the `jtag_tck` pad's fall arc at the 1.5 ns edge (1.78 ns) and the output pad's enable arc into 3.25 pF (3.43 ns) alone exceed the 4.8 ns that 40% of TCK leaves inside the pins; three attempts are recorded (run record "jtag_tdo against its budget (three attempts)"). A tester or board runs TCK at 16 MHz or less (the integration notes, Board loads) |
+| `slack:output_setup/func/slow_1p08V_125C`, `slack:output_setup/bist/slow_1p08V_125C` | only `jtag_tdo` misses setup, by 1.166 ns, in each | the `jtag_tck` pad's fall arc at the 1.5 ns edge (1.78 ns) and the output pad's enable arc into 3.25 pF (3.43 ns) alone exceed the 4.8 ns that 40% of TCK leaves inside the pins; three attempts are recorded (run record "jtag_tdo against its budget (three attempts)"). A tester or board runs TCK at 16 MHz or less (the integration notes, Board loads) |
 | `routing:top_layer` | 40 nets above Metal5 | `tool:` the layer check counts the 40 signal ports, which sit on their bond pads on TopMetal2 in any padded chip. Our own check (`make check-layers`) stands in and finds no signal wire above Metal5 |
 
 `signoff run --release` ran once on r11. Under the release bars nothing
