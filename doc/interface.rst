@@ -410,7 +410,12 @@ buffer is in use. ``spi_irq`` is high while ``irq_enable`` is set and either
 
 ``CARRIER_GAIN`` resets to 128 (the specification, Carrier loop). Setting
 ``rx_enable`` starts the scheduling of blinks. Clearing it stops the
-scheduling of new blinks, and a blink in flight runs to its end.
+scheduling of new blinks. A blink whose scan or arm calculation has begun is
+still armed, and an armed blink runs to its end like one in flight.
+
+A write to ``PREAMBLE``, ``CARRIER``, ``DETECT`` or ``WINDOWS`` takes effect
+at once. A blink in flight may use the old or the new value at each of its
+steps.
 
 
 Reports
@@ -559,7 +564,8 @@ the host, and the report queue has a writer and a reader. The outcomes are:
        burst has already passed, or never reads, sets the bit as well. A
        write before the first word is fetched sets nothing, and the burst
        reads the new data. A burst that moves on to the next anchor watches
-       that anchor from its first word there.
+       that anchor from its first word there. BIST's writes do not set
+       ``torn_read``.
    * - report written and popped in the same cycle
      - Both are judged by the queue as it stood at the cycle's start, so a
        write to a full queue is dropped and a pop from an empty one gives
@@ -705,7 +711,7 @@ alone neither starts nor stops a run.
    * - [1]
      - busy: a run is in progress or a start is on its way to the core
    * - [2]
-     - done: the last run has finished
+     - done: set when a run finishes, cleared when the next run starts
    * - [3 + 10m]
      - pass of macro m
    * - [4 + 10m]

@@ -275,7 +275,9 @@ At a window's end, unless the gain was frozen at any time in that window, a
 count above ``GAIN_HI`` lowers the gain by one (down to 0) and a count below
 ``GAIN_LO`` raises it by one (up to 15). The gain resets to 8. It is frozen
 while the accumulator reports ``locked``, so that the amplitude never changes
-under a coherent sum. Windows restart at each soft reset and stream break.
+under a coherent sum. Windows run whether or not ``rx_enable`` is set, and
+restart at each soft reset and stream break. A BIST hold pauses the window in
+progress, which goes on after the run.
 
 The receive enable is ``rx_en = CONTROL.rx_enable & !soft_reset &
 !bist_hold``. {``rx_en``, gain} is held in a ``clk`` register and crossed to
