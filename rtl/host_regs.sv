@@ -128,6 +128,7 @@ module host_regs #(
   // Pointers and status
   logic [7:0]   ctx_address;
   logic [9:0]   cir_address;
+  logic         queue_not_empty;
   logic [5:1]   sticky;
   logic [5:1]   sticky_set;
   logic [5:1]   sticky_clear;
@@ -158,6 +159,7 @@ module host_regs #(
   logic [9:0]   fetch_request_address;
   logic         outstanding_fetch;
   logic [31:0]  fetch_data;
+  logic         fetch_short_word;
   logic         fetch_dirty;
   logic         fetch_first;
   logic         watch_valid;
@@ -215,7 +217,7 @@ module host_regs #(
       ADDR_ID:          register_value = CHIP_ID;
       ADDR_CAPABILITY:  register_value = {8'd0, 8'd9, 8'd32, 3'd0, LAG_FIELD};
       ADDR_CONTROL:     register_value = {29'd0, irq_enable, soft_reset, cfg_rx_enable};
-      ADDR_STATUS:      register_value = {24'd0, acc_busy, bist_hold, sticky, ~rpt_empty};
+      ADDR_STATUS:      register_value = {24'd0, acc_busy, bist_hold, sticky, queue_not_empty};
       ADDR_TIME_LO:     register_value = now_time[31:0];
       ADDR_TIME_HI:     register_value = {24'd0, time_high};
       ADDR_QUEUE_COUNT: register_value = {rpt_drops, 7'd0, rpt_count};
@@ -523,8 +525,8 @@ module host_regs #(
     end
   end
 
-  // Request and returned data, clocked while a request waits or is open
-  assign request_enable = !rst_n || host_mem_req || write_issue || fetch_issue;
+  // Request and returned data, clocked while a request waits or is open, and during BIST
+  assign request_enable = !rst_n || host_mem_req || write_issue || fetch_issue || bist_hold;
 
   clock_gate u_request_gate (
     .clk_in  (clk),
@@ -533,6 +535,11 @@ module host_regs #(
     .clk_out (request_clock)
   );
 
+  // Context words 3 and 5 read [31:16] as zero, whatever the memory holds there
+  assign fetch_short_word = ~host_mem_sel & ((host_mem_addr[2:0] == 3'd3) | (host_mem_addr[2:0] == 3'd5));
+
+  // BIST leaves every macro at zero, so the fetched word is cleared with them. A burst
+  // across the end of the run loads the word whose fetch the run withdrew from here.
   always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       host_mem_sel <= 1'b0;
@@ -545,9 +552,12 @@ module host_regs #(
       fetch_first <= 1'b0;
       watch_select <= 1'b0;
       watch_anchor <= '0;
+    end else if (bist_hold) begin
+      fetch_data <= '0;
+      fetch_dirty <= 1'b0;
     end else if (host_mem_req) begin
       if (host_mem_ack && outstanding_fetch) begin
-        fetch_data <= host_mem_rdata;
+        fetch_data <= {fetch_short_word ? 16'd0 : host_mem_rdata[31:16], host_mem_rdata[15:0]};
         fetch_dirty <= watch_written | watch_hit;
       end
     end else if (write_issue) begin
@@ -571,7 +581,9 @@ module host_regs #(
 
   assign host_idle = ~host_mem_req;
 
-  // Status bits
+  // Status bits. The queue counts as not empty from its count, because the head
+  // register behind rpt_empty refills for a few cycles after each pop.
+  assign queue_not_empty = |rpt_count;
   assign sticky_set = {torn_event, stream_break, fe_lost, fifo_overflow, rpt_overflow};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -580,7 +592,7 @@ module host_regs #(
       spi_irq <= 1'b0;
     end else begin
       sticky <= (sticky & ~sticky_clear) | sticky_set;
-      spi_irq <= irq_enable & (~rpt_empty | (|sticky));
+      spi_irq <= irq_enable & (queue_not_empty | (|sticky));
     end
   end
 

@@ -63,6 +63,9 @@ module report_queue (
   logic        head_clk;
   logic        head_enable;
 
+  // empty tells whether the head register holds a report to pop. It also rises for a
+  // few cycles at each pop and after a write to an empty queue, so the queue's own state
+  // is count.
   assign full = count[8];
   assign empty = ~head_valid;
 
