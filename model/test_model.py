@@ -179,10 +179,19 @@ def test_abort_and_sweep():
     ctx.cir_valid = 1
     ctx.miss = 2
     ctx.t_exp = 6000 << 8
-    update = u.abort_update(ctx, 5, (64, 2048))
+    update = u.abort_update(ctx, 5, (64, 2048), soft_reset=True)
     assert ctx.state == u.STATE_COLD and ctx.cir_valid == 0 and ctx.blink_count == 1
     assert u.unpack_report(update.report) == {
         "anchor": 5, "kind": u.KIND_LOST, "cir_valid": 0, "fp_index": 0, "time": 7000 << 8}
+
+    # A stream event's abort is a plain miss, which keeps cir_valid
+    ctx.state = u.STATE_TRACKED
+    ctx.cir_valid = 1
+    ctx.miss = 0
+    update = u.abort_update(ctx, 5, (64, 2048), soft_reset=False)
+    assert update.report is None and ctx.cir_valid == 1 and ctx.miss == 1
+    u.stream_sweep(ctx, 2048)
+    assert ctx.state == u.STATE_COLD and ctx.cir_valid == 1 and ctx.miss == 0
 
     for state in (u.STATE_ACQUIRING, u.STATE_TRACKED):
         ctx.state = state

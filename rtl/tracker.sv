@@ -1024,11 +1024,12 @@ module tracker (
         abort <= 1'b1;
         state <= S_IDLE;
       end else if (armed && (soft_reset || ((stream_event || cold_pending) && state == S_WAIT && !sfd && !miss))) begin
-        // An aborted blink counts as a miss and leaves no valid CIR window
+        // An aborted blink counts as a miss. A stream event aborts only before the SFD
+        // decision, which leaves the CIR window alone, so only a soft reset clears cir_valid.
         abort <= 1'b1;
         tap_count <= 6'd32;
         tap_pending <= 1'b0;
-        blink_aborted <= 1'b1;
+        blink_aborted <= soft_reset;
         result_detected <= 1'b0;
         report_arrival <= 1'b0;
         report_lost <= 1'b0;

@@ -301,7 +301,8 @@ class Receiver:
         state = ctx.state
         if not isinstance(event, Bist):
             self.missed_count += 1
-            report = u.abort_update(ctx, anchor, self.windows).report
+            report = u.abort_update(ctx, anchor, self.windows,
+                                    isinstance(event, SoftReset)).report
             if report is not None:
                 self._report(report, event.time)
             self.store_context(anchor, ctx)

@@ -491,10 +491,15 @@ def tracker_update(ctx, anchor, detected, arrival, freq, windows, fp_index=0):
     return TrackerUpdate(report, cir_write)
 
 
-def abort_update(ctx, anchor, windows):
-    """A blink aborted in flight counts as a miss and leaves no valid CIR window."""
+def abort_update(ctx, anchor, windows, soft_reset):
+    """A blink aborted in flight counts as a miss.
+
+    A soft reset can stop the CIR write, so its abort also clears cir_valid. A stream
+    event aborts only before the SFD decision and leaves the window as it was.
+    """
     update = tracker_update(ctx, anchor, False, None, 0, windows)
-    ctx.cir_valid = 0
+    if soft_reset:
+        ctx.cir_valid = 0
     return update
 
 
