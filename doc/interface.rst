@@ -311,7 +311,7 @@ them and to read-only registers are ignored, and addresses 0x14 to 0x7F read
    * - 0x03
      - ``STATUS``
      - R, W1C
-     - [0] ``queue_not_empty``, [1] ``queue_overflow``\*, [2]
+     - [0] ``queue_not_empty`` (``QUEUE_COUNT`` not 0), [1] ``queue_overflow``\*, [2]
        ``fifo_overflow``\*, [3] ``fe_lost``\*, [4] ``stream_break``\*, [5]
        ``torn_read``\*, [6] ``bist_busy``, [7] ``accumulator_busy``
      - 0
@@ -495,13 +495,15 @@ anchor.
      - T_exp integer [31:0]
    * - 3
      - [7:0], [15:8]
-     - T_exp integer [39:32] and T_exp fraction, with [31:16] reading 0
+     - T_exp integer [39:32] and T_exp fraction, with [31:16] reading 0, also
+       before the word is first written
    * - 4
      - [31:0]
      - T_last integer [31:0]
    * - 5
      - [7:0], [15:8]
-     - T_last integer [39:32] and T_last fraction, with [31:16] reading 0
+     - T_last integer [39:32] and T_last fraction, with [31:16] reading 0, also
+       before the word is first written
    * - 6
      - [31:0]
      - ``e_filt``, the interval error, signed Q23.8
@@ -563,7 +565,10 @@ the host, and the report queue has a writer and a reader. The outcomes are:
    * - report written and popped in the same cycle
      - Both are judged by the queue as it stood at the cycle's start, so a
        write to a full queue is dropped and a pop from an empty one gives
-       zeros. A written report can be popped from the next cycle on.
+       zeros. A written report counts in ``QUEUE_COUNT`` and
+       ``queue_not_empty`` from the next cycle on. In an empty queue it
+       reaches the head four cycles later, and a ``REPORT`` word loaded
+       before then gives zeros and pops nothing.
    * - report written to a full queue
      - Dropped. ``queue_overflow`` is set and the drop count rises by one.
    * - ``REPORT`` read from an empty queue
@@ -587,7 +592,8 @@ the host, and the report queue has a writer and a reader. The outcomes are:
        context write still waiting when BIST starts is dropped too, and
        ``bist_busy`` is set. Other registers work as usual. At the end the
        queue is empty and every context is zero, so every anchor is
-       disabled.
+       disabled. A ``CTX_DATA`` or ``CIR_DATA`` burst that runs across the
+       end reads zero throughout.
    * - BIST start while BIST runs, while a start is pending or while
        ``rst_n`` holds the core
      - Ignored, and not remembered.
