@@ -106,8 +106,9 @@ def test_symbol_classes_and_searches():
 def test_sfd_pattern():
     assert u.sfd_found([1, 0, 1, 0, -1, 1, 0, 0, -1])
     assert not u.sfd_found([0, 0, 1, 0, -1, 1, 0, 0, -1])
-    assert u.carrier_delta(1000, 10000, 1024) == 4095
-    assert u.carrier_delta(1000, -3, 1024) == -3
+    assert u.carrier_phase(1000, 10000, 1024) == 4095
+    assert u.carrier_phase(1000, -3, 1024) == -3
+    assert u.carrier_delta(-4096, 4095) == 4095 and u.carrier_delta(100, 37) == -63
 
 
 def test_context_round_trip():
@@ -197,8 +198,21 @@ def test_abort_and_sweep():
 
 def test_carrier_gain_default():
     from kollam_model.receiver import REG_CARRIER, Receiver
-    assert Receiver().carrier_gain == 128 == Receiver().registers[REG_CARRIER]
-    assert u.carrier_delta(1000, 100) == 12
+    assert Receiver().carrier_gain == 512 == Receiver().registers[REG_CARRIER]
+    assert u.carrier_phase(1000, 100) == 51
+
+
+def test_carrier_step_ignores_the_blink_phase():
+    # Two symbols at the same angle give no step wherever that angle lies, while a
+    # turn between them gives a step of its sign
+    for degrees in range(-40, 41, 10):
+        angle = np.radians(degrees)
+        x_i, x_q = int(3000 * np.cos(angle)), int(3000 * np.sin(angle))
+        estimate = u.carrier_phase(x_i, x_q)
+        assert u.carrier_delta(estimate, estimate) == 0
+        turned = np.radians(degrees + 2)
+        later = u.carrier_phase(int(3000 * np.cos(turned)), int(3000 * np.sin(turned)))
+        assert u.carrier_delta(estimate, later) > 0
 
 
 def test_radio_noise_and_clock_stop():

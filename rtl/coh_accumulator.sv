@@ -4,7 +4,8 @@
 // row is read on port A, the group is added with saturation and the sum is written back on
 // port B four cycles later. In parallel we correlate each symbol with the sign of the buffer
 // read before the add, classify the symbol at its last row, look for the SFD pattern in the
-// class history and, on a clearly positive symbol, compute a frequency step for the derotator.
+// class history and, on a clearly positive symbol, estimate its phase against the template. The
+// change of that estimate from the previous positive symbol is the derotator's frequency step.
 // After the SFD the buffer is frozen and port A belongs to the lag array until it releases it.
 
 module coh_accumulator (
@@ -135,7 +136,6 @@ module coh_accumulator (
   logic [1:0]  history [8];
   logic [7:0]  since_positive;
   logic        restart_armed;
-  logic [1:0]  relative;
   logic [9:0]  done_symbol;
   logic        preamble;
   logic        prefix_match;
@@ -152,6 +152,7 @@ module coh_accumulator (
   logic        carrier_start;
   logic [5:0]  carrier_step;
   logic [9:0]  carrier_symbol;
+  logic        carrier_follows;
   logic        carrier_negative;
   logic [14:0] carrier_divisor;
   logic [14:0] carrier_multiplicand;
@@ -168,6 +169,9 @@ module coh_accumulator (
   logic        carrier_load_clk;
   logic        carrier_clk;
   logic        carrier_done;
+  logic [12:0] carrier_phase;
+  logic [12:0] carrier_last_phase;
+  logic [13:0] carrier_change;
   logic        steer_clk;
 
   // Combinational stage values
@@ -466,7 +470,6 @@ module coh_accumulator (
         history[k] <= 2'b00;
       end
       since_positive <= '0;
-      relative <= '0;
       done_symbol <= '0;
       preamble <= 1'b0;
     end else if (clear || abort || arm) begin
@@ -474,7 +477,6 @@ module coh_accumulator (
         history[k] <= 2'b00;
       end
       since_positive <= '0;
-      relative <= '0;
       done_symbol <= '0;
       preamble <= 1'b0;
     end else begin
@@ -485,7 +487,6 @@ module coh_accumulator (
           history[k] <= 2'b00;
         end
         since_positive <= '0;
-        relative <= '0;
       end else begin
         history[0] <= {class_negative, class_positive};
         for (int k = 1; k < 8; k++) begin
@@ -495,9 +496,6 @@ module coh_accumulator (
           since_positive <= '0;
         end else if (since_positive != 8'hff) begin
           since_positive <= since_positive + 8'd1;
-        end
-        if (relative != 2'd2) begin
-          relative <= relative + 2'd1;
         end
       end
     end
@@ -533,9 +531,11 @@ module coh_accumulator (
     end
   end
 
-  // Carrier step trunc(XQ * gain / XI), clamped to 13 bits: XI is positive here, so we
-  // multiply and divide magnitudes, sixteen multiply steps and 32 divide steps.
-  assign carrier_start = symbol_done && class_positive && relative == 2'd2;
+  // Phase estimate trunc(XQ * gain / XI), clamped to 13 bits: XI is positive here, so we
+  // multiply and divide magnitudes, sixteen multiply steps and 32 divide steps. The estimate
+  // also holds the blink's own phase against the diagonal template, which only the
+  // difference of two estimates removes, so a symbol steers only after a positive one.
+  assign carrier_start = symbol_done && class_positive;
   assign carrier_partial = {1'b0, carrier_high} + (carrier_low[0] ? {2'b00, carrier_multiplicand} : 17'd0);
   assign carrier_shifted = {carrier_remainder, carrier_high[15]};
   assign carrier_difference = carrier_shifted - {1'b0, carrier_divisor};
@@ -572,7 +572,7 @@ module coh_accumulator (
         end
         CARRIER_DONE: begin
           carrier_state <= CARRIER_IDLE;
-          steer_valid <= 1'b1;
+          steer_valid <= carrier_follows;
         end
         default: begin
           carrier_state <= CARRIER_IDLE;
@@ -593,6 +593,7 @@ module coh_accumulator (
 
   always_ff @(posedge carrier_load_clk) begin
     carrier_symbol <= done_symbol;
+    carrier_follows <= preamble;
     carrier_negative <= metric_q[15];
     carrier_multiplicand <= metric_q[15] ? -metric_q[14:0] : metric_q[14:0];
     carrier_divisor <= metric_i[14:0];
@@ -632,8 +633,20 @@ module coh_accumulator (
     endcase
   end
 
-  // Steering result
+  // Steering result, the saturated difference of this estimate and the last one
   assign carrier_done = carrier_state == CARRIER_DONE;
+
+  always_comb begin
+    if (!carrier_negative) begin
+      carrier_phase = carrier_overflow || carrier_quotient[12] ? 13'h0fff : carrier_quotient;
+    end else if (carrier_overflow || (carrier_quotient[12] && carrier_quotient[11:0] != 12'd0)) begin
+      carrier_phase = 13'h1000;
+    end else begin
+      carrier_phase = -carrier_quotient;
+    end
+  end
+
+  assign carrier_change = {carrier_phase[12], carrier_phase} - {carrier_last_phase[12], carrier_last_phase};
 
   clock_gate u_steer_gate (
     .clk_in  (clk),
@@ -646,14 +659,14 @@ module coh_accumulator (
     if (!rst_n) begin
       steer_symbol <= '0;
       steer_delta <= '0;
+      carrier_last_phase <= '0;
     end else begin
       steer_symbol <= carrier_symbol;
-      if (!carrier_negative) begin
-        steer_delta <= carrier_overflow || carrier_quotient[12] ? 13'h0fff : carrier_quotient;
-      end else if (carrier_overflow || (carrier_quotient[12] && carrier_quotient[11:0] != 12'd0)) begin
-        steer_delta <= 13'h1000;
+      carrier_last_phase <= carrier_phase;
+      if (carrier_change[13] != carrier_change[12]) begin
+        steer_delta <= carrier_change[13] ? 13'h1000 : 13'h0fff;
       end else begin
-        steer_delta <= -carrier_quotient;
+        steer_delta <= carrier_change[12:0];
       end
     end
   end

@@ -604,7 +604,7 @@ module host_regs #(
       cfg_preamble_symbols <= 8'd64;
       cfg_restart_symbols <= 8'd16;
       cfg_sym_shift <= 4'd3;
-      cfg_carrier_gain <= 16'd128;
+      cfg_carrier_gain <= 16'd512;
       cfg_det_mult <= 8'd24;
       cfg_fp_mult <= 8'd12;
       cfg_fp_peak_shift <= 4'd3;

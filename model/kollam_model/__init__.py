@@ -13,6 +13,7 @@ from .units import (
     accumulate_symbol,
     blink_window,
     carrier_delta,
+    carrier_phase,
     cold_arrival,
     cold_search,
     correlate,

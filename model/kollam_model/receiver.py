@@ -23,7 +23,7 @@ REG_CTX_DATA = 0x0E
 REGISTER_DEFAULTS = {
     REG_CONTROL: 0x00000000,
     REG_PREAMBLE: 0x00031040,
-    REG_CARRIER: 0x00000080,
+    REG_CARRIER: 0x00000200,
     REG_DETECT: 0x04030C18,
     REG_WINDOWS: 0x08000040,
     REG_GAIN: 0x01900384,
@@ -361,6 +361,7 @@ class Receiver:
         history = []
         since_plus = 0
         relative = 0
+        last_estimate = 0
         restarts = 0
         symbol = 0
         s_sfd = None
@@ -388,8 +389,11 @@ class Receiver:
             if trace is not None:
                 trace["symbols"].append((symbol, relative, freq) + tuple(result))
 
-            if symbol_class == 1 and relative >= 2:
-                pending[symbol + 2] = u.carrier_delta(result.x_i, result.x_q, self.carrier_gain)
+            if symbol_class == 1:
+                estimate = u.carrier_phase(result.x_i, result.x_q, self.carrier_gain)
+                if len(classes) >= 2 and classes[-2] == 1:
+                    pending[symbol + 2] = u.carrier_delta(last_estimate, estimate)
+                last_estimate = estimate
 
             if u.sfd_found(classes):
                 s_sfd = symbol

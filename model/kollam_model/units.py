@@ -182,9 +182,18 @@ def symbol_class(x_i, amplitude, sym_shift=3):
     return 0
 
 
-def carrier_delta(x_i, x_q, gain=128):
-    """Frequency step from one symbol's metrics, clamped to 13 bits."""
+def carrier_phase(x_i, x_q, gain=512):
+    """Phase estimate of a +1 symbol against its sign template, clamped to 13 bits."""
     return max(-4096, min(4095, trunc_div(x_q * gain, x_i)))
+
+
+def carrier_delta(previous, current):
+    """Frequency step from the phase estimates of two +1 symbols in a row, saturated to 13 bits.
+
+    Each estimate also holds the blink's own phase against the diagonal template, which
+    the difference removes.
+    """
+    return max(-4096, min(4095, current - previous))
 
 
 def sfd_found(classes):
