@@ -351,6 +351,30 @@ def plan_fe_stop_after_decision():
     return plan
 
 
+# Clean anchor for the carrier loop at its reset gain and PREAMBLE_SYMBOLS
+CLEAN_PREAMBLE = 64
+CLEAN_STRENGTH = 12.0
+
+
+def plan_carrier_clean():
+    # Anchor 0 has a single path with chips 12 times the noise's sigma and no carrier
+    # offset, and the host seeds it with f = 0. Every blink has its own carrier phase, so
+    # the phase of its samples against the sign template differs from blink to blink, and
+    # the loop must leave f near 0 through all of them. Anchor 1 has a carrier offset that
+    # the host does not know, which the loop must take up from its first blink.
+    plan = Plan("carrier_clean", 20)
+    plan.preamble_symbols = CLEAN_PREAMBLE
+    lead = (CLEAN_PREAMBLE + 8) * SYMBOL + u.TRACKED_GUARD
+    gap = SYMBOL + TRACKED_HOLD + lead + DRIFT
+    period = 2 * gap
+    plan.anchor(0, 0.4, period, 6, ppm=3.0, carrier=0, carrier_seed=0, tracked=True,
+                blink_count=0)
+    plan.anchors[-1].paths = [(0.0, CLEAN_STRENGTH)]
+    plan.anchor(1, gap + 0.2, period, 6, ppm=-7.0, carrier=-350, carrier_seed=0,
+                tracked=True, blink_count=0)
+    return plan
+
+
 PLANS = {
     "smoke": plan_smoke,
     "workload": plan_workload,
@@ -360,6 +384,7 @@ PLANS = {
     "fe_stop": plan_fe_stop,
     "sfd_early_late": plan_sfd_early_late,
     "fe_stop_after_decision": plan_fe_stop_after_decision,
+    "carrier_clean": plan_carrier_clean,
 }
 
 

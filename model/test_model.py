@@ -215,6 +215,37 @@ def test_carrier_step_ignores_the_blink_phase():
         assert u.carrier_delta(estimate, later) > 0
 
 
+def carrier_clean_run(gain):
+    import gen_cases
+    from kollam_model.receiver import REG_CARRIER, Receiver
+    case = gen_cases.Case("carrier_clean")
+    words, _ = case.stream([])
+    rx = Receiver()
+    for addr, data in case.plan.setup():
+        rx.write(addr, data)
+    if gain is not None:
+        rx.write(REG_CARRIER, gain)
+    rx.run(words)
+    return rx
+
+
+def test_carrier_gain_comparison():
+    # At the reset gain every blink is received, the clean anchor 0 keeps f near 0 and
+    # anchor 1 takes up its unknown offset of -350. Without the loop anchor 1 is lost,
+    # and at 4,096 the loop is unstable.
+    rx = carrier_clean_run(None)
+    assert all(b.outcome == "tracked" and b.detected for b in rx.blinks) and len(rx.reports) == 12
+    assert all(abs(b.freq) < 100 for b in rx.blinks if b.anchor == 0)
+    assert all(abs(b.freq + 350) < 300 for b in rx.blinks if b.anchor == 1)
+
+    off = carrier_clean_run(0)
+    assert not any(b.detected for b in off.blinks if b.anchor == 1)
+    assert all(b.detected for b in off.blinks if b.anchor == 0)
+
+    unstable = carrier_clean_run(4096)
+    assert sum(b.detected for b in unstable.blinks) < 8
+
+
 def test_radio_noise_and_clock_stop():
     head = radio.noise(7, 0, 3 * radio.NOISE_CHUNK, 1.0)
     assert np.array_equal(head[70000:71000], radio.noise(7, 70000, 1000, 1.0))
