@@ -345,8 +345,8 @@ them and to read-only registers are ignored, and addresses 0x14 to 0x7F read
    * - 0x09
      - ``CARRIER``
      - RW
-     - [15:0] ``CARRIER_GAIN``
-     - 0x00000080 (128)
+     - [15:0] ``CARRIER_GAIN``, unsigned
+     - 0x00000200 (512)
    * - 0x0A
      - ``DETECT``
      - RW
@@ -408,7 +408,8 @@ while BIST holds the memories, and ``accumulator_busy`` while the symbol
 buffer is in use. ``spi_irq`` is high while ``irq_enable`` is set and either
 ``queue_not_empty`` or a sticky bit is set.
 
-``CARRIER_GAIN`` resets to 128 (the specification, Carrier loop). Setting
+``CARRIER_GAIN`` is the gain of the carrier loop (the specification, Carrier
+loop), and 0 holds f at the anchor's stored frequency. Setting
 ``rx_enable`` starts the scheduling of blinks. Clearing it stops the
 scheduling of new blinks, and a blink in flight runs to its end.
 

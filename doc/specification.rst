@@ -346,23 +346,56 @@ finished symbol's class is +1. The accumulator reports
 ``locked = accumulating & (tracked | pre)`` to gain control. SYM_SHIFT
 resets to 3.
 
+The template always lies on a quadrant diagonal, so XI depends on the blink's
+own carrier phase. A blink whose samples lie on the I or Q axis gives about
+3 dB less XI than one on the diagonal (a factor of cos 45 degrees) and needs
+that much more signal to class its symbols +1. The carrier loop below takes
+no frequency error from that phase, only a gain that varies with it, but the
+class test keeps this loss.
+
 Carrier loop
 ------------
 
-When a symbol's class is +1 and its index since the last start or restart is
-at least 2, the phase error steers the derotator::
+Every symbol of class +1 gets a phase estimate against its template::
 
-   delta = trunc((XQ * CARRIER_GAIN) / XI)      (product in 48 bits)
+   q[n] = trunc((XQ * CARRIER_GAIN) / XI)      (product in 48 bits)
+
+clamped to -4,096 .. 4,095. Besides any frequency error, q also holds the
+blink's own phase off the diagonal, which differs from blink to blink. Only
+the change of q from one symbol to the next measures the frequency error, so
+when the previous symbol's class was +1 too, the loop steers the derotator
+with::
+
+   delta = q[n] - q[n-1]
 
 clamped to -4,096 .. 4,095 and applied before symbol n+2. The divider takes
 about 50 cycles (16 multiply and 32 divide steps), well inside the 127 cycles
 of a symbol. The frequency at the SFD decision goes to the tracker, which
 stores it in context word 7 for a detected blink.
 
-``CARRIER_GAIN`` resets to 128. The value was chosen in the reference model,
-where the loop was unstable at 1,024 and the SFD was missed. No kept model
-test or testbench run repeats that comparison. The testbench receives
-blinks with the loop at 128 and with it switched off (0).
+A frequency error e (in f's units) turns the phase by 2 pi * 508 * e / 2^24,
+or e / 5,256 radians, in a symbol. For a blink at an angle theta off the
+diagonal, q then changes by about CARRIER_GAIN * e / (5,256 * cos^2 theta)
+a symbol, so each step takes up between CARRIER_GAIN / 5,256 (on the
+diagonal) and twice that (on an axis) of the error. For example, a blink 20
+degrees off the diagonal with f exact gives q of about 186 in every symbol at
+a gain of 512, and delta is 0. With the step applied two symbols late, the
+loop is unstable above a step of about 0.83 of the error.
+
+``CARRIER_GAIN`` resets to 512, which takes up 0.1 to 0.2 of the error a
+symbol. We chose it in the reference model at ``PREAMBLE_SYMBOLS`` 32 and
+64 and the signal levels of the cases. At 256 fewer than half of the blinks
+of an anchor with an unknown offset of 600 are received at 32 symbols. At
+1,024 the noise on f at the SFD doubles (77 against 38 rms on a clean
+anchor) and more weak blinks are lost, and at 4,096 the loop is unstable.
+
+The model test ``test_carrier_gain_comparison`` runs the ``carrier_clean``
+case at 512, 0 and 4,096. Its anchor 0 has chips 12 times the noise's sigma
+and no carrier offset, and anchor 1 an offset of -350 that the host does not
+know. At 512 every blink is received and anchor 0 keeps f within 100 of 0,
+at 0 anchor 1 is lost, and at 4,096 blinks are lost. The testbench receives
+the case at the reset gain, and its capacity and update runs switch the loop
+off (0).
 
 SFD detection
 -------------
