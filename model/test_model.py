@@ -106,8 +106,9 @@ def test_symbol_classes_and_searches():
 def test_sfd_pattern():
     assert u.sfd_found([1, 0, 1, 0, -1, 1, 0, 0, -1])
     assert not u.sfd_found([0, 0, 1, 0, -1, 1, 0, 0, -1])
-    assert u.carrier_delta(1000, 10000, 1024) == 4095
-    assert u.carrier_delta(1000, -3, 1024) == -3
+    assert u.carrier_phase(1000, 10000, 1024) == 4095
+    assert u.carrier_phase(1000, -3, 1024) == -3
+    assert u.carrier_delta(-4096, 4095) == 4095 and u.carrier_delta(100, 37) == -63
 
 
 def test_context_round_trip():
@@ -206,8 +207,52 @@ def test_abort_and_sweep():
 
 def test_carrier_gain_default():
     from kollam_model.receiver import REG_CARRIER, Receiver
-    assert Receiver().carrier_gain == 128 == Receiver().registers[REG_CARRIER]
-    assert u.carrier_delta(1000, 100) == 12
+    assert Receiver().carrier_gain == 512 == Receiver().registers[REG_CARRIER]
+    assert u.carrier_phase(1000, 100) == 51
+
+
+def test_carrier_step_ignores_the_blink_phase():
+    # Two symbols at the same angle give no step wherever that angle lies, while a
+    # turn between them gives a step of its sign
+    for degrees in range(-40, 41, 10):
+        angle = np.radians(degrees)
+        x_i, x_q = int(3000 * np.cos(angle)), int(3000 * np.sin(angle))
+        estimate = u.carrier_phase(x_i, x_q)
+        assert u.carrier_delta(estimate, estimate) == 0
+        turned = np.radians(degrees + 2)
+        later = u.carrier_phase(int(3000 * np.cos(turned)), int(3000 * np.sin(turned)))
+        assert u.carrier_delta(estimate, later) > 0
+
+
+def carrier_clean_run(gain):
+    import gen_cases
+    from kollam_model.receiver import REG_CARRIER, Receiver
+    case = gen_cases.Case("carrier_clean")
+    words, _ = case.stream([])
+    rx = Receiver()
+    for addr, data in case.plan.setup():
+        rx.write(addr, data)
+    if gain is not None:
+        rx.write(REG_CARRIER, gain)
+    rx.run(words)
+    return rx
+
+
+def test_carrier_gain_comparison():
+    # At the reset gain every blink is received, the clean anchor 0 keeps f near 0 and
+    # anchor 1 takes up its unknown offset of -350. Without the loop anchor 1 is lost,
+    # and at 4,096 the loop is unstable.
+    rx = carrier_clean_run(None)
+    assert all(b.outcome == "tracked" and b.detected for b in rx.blinks) and len(rx.reports) == 12
+    assert all(abs(b.freq) < 100 for b in rx.blinks if b.anchor == 0)
+    assert all(abs(b.freq + 350) < 300 for b in rx.blinks if b.anchor == 1)
+
+    off = carrier_clean_run(0)
+    assert not any(b.detected for b in off.blinks if b.anchor == 1)
+    assert all(b.detected for b in off.blinks if b.anchor == 0)
+
+    unstable = carrier_clean_run(4096)
+    assert sum(b.detected for b in unstable.blinks) < 8
 
 
 def test_radio_noise_and_clock_stop():
