@@ -17,7 +17,7 @@ RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,die_size.tcl pad_ring.tcl scan_swap.tcl macro_place.tcl channels.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_release.tcl scan_stitch.tcl place_repair.tcl flow_checks.tcl)
-CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl)
+CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl cts_repair.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_tdo_path.tcl eco_timing.tcl eco_route.tcl)
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
@@ -78,7 +78,9 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(HASHES)/place.sha
 # A tree that leaves a clock pin on a trunk is not kept
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(HASHES)/cts.sha
 	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(ORFS) do-4_1_cts
+	$(ORFS) run RUN_LOG_NAME_STEM=4_2_cts_repair RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_repair.tcl
+	$(ORFS) do-4_cts
 	$(call check_clock_pins,$@) || { rm -f $@; exit 1; }
 
 # Global route, antennas, detailed route and filler cells. The routed

@@ -20,7 +20,8 @@ export SRAM_CLOCK_LEAD = 0.4
 export HOST_OUTPUT_CLOCK_LEAD = 0.2
 
 # Port budgets count from the mean clock arrival, which exists only once the
-# tree is built, so repair waits for POST_CTS_TCL to read the constraints again.
+# tree is built, so repair waits for the session after the tree (cts_repair.tcl),
+# which reads the constraints again.
 # The flow unsets SDC_FILE before that stage.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_SDC_FILE = $(SDC_FILE)
