@@ -1,10 +1,12 @@
 // Carrier derotation of the sample groups, four complex rotations a cycle
 //
-// After an arm, the first group whose time has reached the blink's start resets the phase
-// to zero; every group then advances it by four times the frequency, and lane k is rotated
-// by the phase plus k times the frequency through a 64-entry cosine table. A frequency step
-// from the carrier loop is held until the first group of the symbol two after the one that
-// produced it. The rotation runs in five register stages: input, phase, table, products, sums.
+// After an arm, the group at the blink's start resets the phase to zero; every group then
+// advances it by four times the frequency, and lane k is rotated by the phase plus k times
+// the frequency through a 64-entry cosine table. If the first group to reach the start is
+// already past it, that group goes out as the blink's end, and the accumulator ends the
+// blink as a miss. A frequency step from the carrier loop is held until the first group of
+// the symbol two after the one that produced it. The rotation runs in five register stages:
+// input, phase, table, products, sums.
 
 module derotator (
   input  logic        clk,
@@ -68,6 +70,7 @@ module derotator (
 
   logic        in_valid;
   logic        in_start;
+  logic        in_late;
   logic        in_timeout;
   logic [15:0] in_data;
 
@@ -271,10 +274,12 @@ module derotator (
     if (!rst_n) begin
       in_valid <= 1'b0;
       in_start <= 1'b0;
+      in_late <= 1'b0;
       in_timeout <= 1'b0;
     end else begin
       in_valid <= s_valid && state != IDLE && !arm && !clear && !abort && !blink_end;
       in_start <= state != IDLE && reached(s_time, t_start);
+      in_late <= s_time != t_start;
       in_timeout <= state != IDLE && reached(s_time, t_end);
     end
   end
@@ -301,7 +306,7 @@ module derotator (
 
   always_ff @(posedge clk) begin
     phase_first <= state == WAIT_START;
-    phase_timeout <= in_timeout;
+    phase_timeout <= in_timeout || (state == WAIT_START && in_late);
     phase_data <= in_data;
     for (int k = 0; k < 4; k++) begin
       phase_index[k] <= lane_phase[k][23:18];
