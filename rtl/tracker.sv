@@ -196,6 +196,7 @@ module tracker (
   logic [39:0] start_time;
   logic [39:0] end_time;
   logic        late;
+  logic        pick_changed;
   logic [8:0]  window_base;
   logic [9:0]  sfd_symbol;
   logic [23:0] blink_freq;
@@ -896,7 +897,7 @@ module tracker (
           report_arrival <= 1'b0;
           report_lost <= 1'b0;
           word_count <= '0;
-          if (cold_pending || soft_reset) begin
+          if (cold_pending || soft_reset || pick_changed) begin
             state <= S_IDLE;
           end else if (late) begin
             state <= S_RELOAD;
@@ -1041,6 +1042,16 @@ module tracker (
       if (bist_clear) begin
         cold_pending <= 1'b0;
       end
+    end
+  end
+
+  // A host write between the scan and the load can disable the picked anchor or move its
+  // start. The blink is then not armed, and the next scan picks again from the new words.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_changed <= 1'b0;
+    end else begin
+      pick_changed <= !ctx_enable || start_time != best_start;
     end
   end
 
