@@ -74,8 +74,8 @@
       "+test=workload",
       "+test=case +case=softreset",
       "+test=case +case=fe_stop",
-      "+test=case +case=lost",
-      "+test=case +case=late_first_blink",
+      "+test=case +case=lost,pick_change",
+      "+test=case +case=late_first_blink,arm_boundary",
       "+test=case +case=sfd_early_late,fe_stop_after_decision",
       "+test=capacity +clk_ps=8012.8",
       "+test=case +case=update_load",

@@ -546,7 +546,10 @@ the host, and the report queue has a writer and a reader. The outcomes are:
        that lands after the write-back stands until the next update.
    * - host write to a context during the scheduler's scan
      - The order is free. The scheduler may pick from the old or the new
-       value, which is why word 0 is written last.
+       value, which is why word 0 is written last. The blink armed is always
+       the one picked. If a write that lands after the scan, and before the
+       picked anchor's words are loaded for the arm, disables that anchor or
+       moves its start, nothing is armed and the scheduler scans again.
    * - tracker write to an anchor's context or CIR window while a
        ``CTX_DATA`` or ``CIR_DATA`` read burst is on that anchor
      - Each word is fetched when the word before it starts to shift out,

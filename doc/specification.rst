@@ -316,10 +316,13 @@ Accumulation
 
 The symbol buffer is 127 rows (addresses 0 to 126) in ACC0 to ACC3, lane k in
 ACCk. The tracker arms a blink with its anchor, frequency, ``t_start``,
-``t_end`` and mode (cold or tracked). Accumulation begins at the first
-derotated group whose time is at or after ``t_start``, which is a multiple
-of 4. Group g after that start is row r = g mod 127 of symbol n = g div 127,
-and holds the samples at times t_start + 508n + 4r + k.
+``t_end`` and mode (cold or tracked). Accumulation begins at the derotated
+group whose time is ``t_start``, which is a multiple of 4. Group g after that
+start is row r = g mod 127 of symbol n = g div 127, and holds the samples at
+times t_start + 508n + 4r + k. If the first group that the derotator sees
+after the arm is already past ``t_start``, the group at ``t_start`` has gone
+by. The derotator then passes that group on marked as the blink's end, and
+the accumulator reports a miss at once, as at a timeout.
 
 In symbol 0, and in the first symbol after a restart, each row is written with
 sat16(y). In later symbols the row T is read on port A, and sat16(T + y) is
@@ -522,7 +525,12 @@ anchor number on ties::
 
 T_exp_int is the integer part of T_exp. The scan uses three of every four
 context cycles and leaves the fourth to the host, so that a host access is
-served while it runs.
+served while it runs. The tracker then loads all eight words of the picked
+anchor and computes its start again. When a host write between the scan and
+the load has disabled the anchor or moved its start (words 2 and 3, the
+window, state or ``blink_count`` in word 0, or ``PREAMBLE_SYMBOLS``), the
+blink is not armed. The tracker scans again, which delays the next arm by
+about 190 cycles.
 
 The guard is rounded up to whole symbols, so that the lead is a whole number
 of symbols in every state and the symbols of an acquiring or tracked blink
@@ -536,8 +544,12 @@ sample, so it takes no shift.
 Before arming, the tracker compares ``t_start`` with the current sample time
 (10 times ``now_cycle``). A blink whose start is already behind is not armed
 late. It counts as a miss, and the anchor's update runs at once. Otherwise the
-tracker arms the derotator and the accumulator. A tracked blink's window base
-is::
+tracker arms the derotator and the accumulator. The comparison comes about 20
+cycles ahead of the arm, so a start can still pass in between. Such a blink
+ends as a miss at its first group (see Accumulation), a few cycles after the
+arm, and is counted and updated like a late one. A blink is therefore either
+missed or accumulated from the group at ``t_start``. A tracked blink's window
+base is::
 
    l_pred = (T_exp_int - t_start) mod 508
    W      = ((l_pred & ~3) - 32) mod 508
@@ -732,12 +744,11 @@ That count starts a few cycles before the decision, and it stays within the
 2,296 of the table.
 
 The tracker arms the next blink only after the previous update and its scan.
-If that blink's ``t_start`` has already passed when the arm calculation reads
-``now_cycle``, it is a late miss as described under Scheduling. So the host
-should plan a tracked blink's ``t_start`` at least 2,487 cycles after the
-previous blink's SFD decision (about 8,870 samples at 140 MHz). The reference
-model plans with the slowest chip, 2,600 cycles at 8.013 ns and 200 cycles to
-arm.
+If that blink's ``t_start`` has already passed when it is armed, it is a late
+miss as described under Scheduling. So the host should plan a tracked blink's
+``t_start`` at least 2,487 cycles after the previous blink's SFD decision
+(about 8,870 samples at 140 MHz). The reference model plans with the slowest
+chip, 2,600 cycles at 8.013 ns and 200 cycles to arm.
 
 
 Report queue
