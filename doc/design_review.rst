@@ -156,7 +156,8 @@ items). The findings still open are listed at the end.
      - high
      - In cold mode, ``RESTART_SYMBOLS`` finished symbols in a row without
        class +1 restart the accumulation.
-     - ``+test=case +case=late_first_blink``, in which the host expects the
+     - ``+test=case +case=late_first_blink,carrier_clean,arm_boundary``, in
+       whose first case the host expects the
        first blink 24,000 samples early and opens a window of 30,000
    * - R12
      - A falling-edge segment placed after a rising-edge flip-flop takes that
@@ -553,6 +554,81 @@ are its findings. R41 to R43 are faults of release 1.0 found since.
      - our BIST figure on r13 with the change: 143.48 mW against sign-off's
        143.57 mW, every pin annotated (run record "Power breakdown of 1.0",
        Liberty)
+
+Defects at the ports
+--------------------
+
+Seven faults were shown at the ports of main after the RTL of release 1.1,
+each with inputs that the interface and the specification allow. R44 to R46
+lost or corrupted arrival data. Each has a testbench check that fails on the
+RTL before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R44
+     - A blink armed a few cycles ahead of its ``t_start`` started at the
+       first group past it, 1 to 15 groups late, and its arrival came out 4
+       to 60 samples early. The tracker checks the start against the time
+       base about 20 cycles before the arm, while the groups move on.
+     - high
+     - The derotator starts only at the group at ``t_start``. A first group
+       past it ends the blink as a miss.
+     - ``arm_boundary`` in ``+test=case
+       +case=late_first_blink,carrier_clean,arm_boundary``: 24 trials across
+       the boundary, each a late miss or the exact arrival (7 of 24 failed
+       before)
+   * - R45
+     - At its reset gain the carrier loop lost most blinks of a clean anchor
+       with no offset. Its phase error was taken against the sign template,
+       which lies on a quadrant diagonal, so a blink's own phase off the
+       diagonal read as a frequency error.
+     - high
+     - The loop steers on the change of the phase estimate between two
+       successive +1 symbols, and ``CARRIER_GAIN`` resets to 512.
+     - ``carrier_clean`` in the same run (12 of 12 reports, 7 before), and
+       the model test of the gain comparison
+   * - R46
+     - A host write to a context between the scan and the load made the
+       tracker arm the anchor that it had picked from the old words at the
+       start from the new ones, and reception stalled until then.
+     - high
+     - A pick whose loaded words give another start, or a disabled anchor,
+       is not armed, and the tracker scans again.
+     - ``pick_change`` in ``+test=case +case=lost,pick_change``: 14 write
+       times and a disable (two blinks lost before)
+   * - R47
+     - Context words 3 and 5 returned host-written bits [31:16], and random
+       bits before their first write.
+     - low
+     - The context read path zeroes [31:16] of words 3 and 5.
+     - ``+test=resets ...`` and the host patterns of the register checks
+   * - R48
+     - ``spi_irq`` and ``queue_not_empty`` fell for four cycles at each
+       ``REPORT`` pop while the head register refilled.
+     - low
+     - Both follow the queue's count.
+     - ``+test=sweep``, three pops with ``irq_enable`` set
+   * - R49
+     - A ``CTX_DATA`` burst across the end of BIST returned the word fetched
+       before the run, because BIST withdrew the fetch and the old word
+       stayed in the fetch register.
+     - low
+     - BIST clears the fetched word with the memories.
+     - ``+test=bist``, two bursts across the end of a run
+   * - R50
+     - An ``fe_lost`` during a tracked blink cleared ``cir_valid``, although
+       only a soft reset's abort clears it.
+     - low
+     - A stream event's abort keeps ``cir_valid``, in the RTL and in the
+       reference model.
+     - ``+test=sweep``, fe_clk stopped in a tracked blink
 
 Open findings
 -------------

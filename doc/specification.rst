@@ -707,7 +707,10 @@ window = COLD_WINDOW and miss = 0, keeping its enable bit, ``blink_count`` and
 
 The first sample is the one at ``t_start``. The tracker tells the two cases
 apart by whether the accumulator has taken its first group, so the boundary
-lies a few cycles of gearbox latency after ``t_start`` reaches the pins.
+lies a few cycles of gearbox latency after ``t_start`` reaches the pins. A
+first group that comes already past ``t_start`` (see Scheduling) counts as
+taken, so an event in the few cycles before that miss is decided aborts the
+blink as well.
 
 A soft reset returns the sequencer to idle. A blink that has taken its first
 sample, or is searching or writing its CIR window, is aborted and updated as
