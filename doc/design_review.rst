@@ -676,6 +676,17 @@ of the specification, and each is listed with its reason.
        that follow the router.
      - Only the run time is affected.
      - logs of r9 and r11
+   * - The testbench's own blinks carry a random +1 or -1 on every sample
+       without a chip, so at about 0.3% of placements (reference model, 950
+       placements) a noise lag before the main path crosses the first-path
+       threshold and the arrival comes out 4 to 15 samples early. At first
+       arrival 1,890,208 the bench's three-report check gave 1,890,206, and
+       the model gives the same report bit for bit.
+     - This is the specified threshold at that signal level, not a fault of
+       the RTL. The checks on generated blinks stand at placements where the
+       model gives the exact arrival, and the three-report check of
+       ``spi_irq`` reads each report's anchor, kind and ``cir_valid`` only.
+     - the ``+test=sweep`` run with its blinks moved to 1,890,208
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's
        inputs.
