@@ -96,22 +96,32 @@ $(RESULTS)/5_route_routed.odb: $(RESULTS)/4_cts.odb $(HASHES)/route.sha
 # sign-off mode, routing of the changed nets, then each mode checked again
 # on fresh parasitics. Sign-off's extraction reads long nets 5 to 10% heavier
 # than ours (r3: a 0.25 pF net at 0.28), so setup is repaired to 0.25 ns.
+# Repair judges the nets that it changes by placement estimates, and a
+# rerouted net can come out heavier than that, so a check that fails gives
+# a second round on the routed result. A failure after that stops the build.
 ECO_MODES := shift capture bist func
+ECO_ROUNDS := 1 2
 ECO_ENV = ECO_SETUP_MARGIN=0.25 ECO_HOLD_MARGIN=0.03 ECO_TOLERANCE=0.01 ECO_SPEF=eco.spef
 ECO_RUN = $(ORFS) run RUN_LOG_NAME_STEM
 $(RESULTS)/5_route_eco.odb: $(RESULTS)/5_route_routed.odb $(HASHES)/eco.sha
-	rm -f $(RESULTS)/eco_changed.txt $(RESULTS)/eco_*.slack
 	cp $(RESULTS)/5_route_routed.odb $(RESULTS)/eco_work.odb
-	ECO_INPUT=eco_work.odb $(ECO_ENV) $(ECO_RUN)=eco_extract RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
-	for mode in $(ECO_MODES); do \
-	  ECO_INPUT=eco_work.odb ECO_OUTPUT=eco_work.odb ECO_MODE=$$mode ECO_REPAIR=1 $(ECO_ENV) \
-	    $(ECO_RUN)=eco_repair_$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
-	done
-	ECO_INPUT=eco_work.odb ECO_OUTPUT=eco_routed.odb $(ECO_ENV) $(ECO_RUN)=eco_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
-	ECO_INPUT=eco_routed.odb $(ECO_ENV) $(ECO_RUN)=eco_extract_routed RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
-	for mode in $(ECO_MODES); do \
-	  ECO_INPUT=eco_routed.odb ECO_MODE=$$mode ECO_REPAIR=0 $(ECO_ENV) \
-	    $(ECO_RUN)=eco_check_$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
+	for round in $(ECO_ROUNDS); do \
+	  rm -f $(RESULTS)/eco_changed.txt $(RESULTS)/eco_*.slack; \
+	  ECO_INPUT=eco_work.odb $(ECO_ENV) $(ECO_RUN)=eco_extract_$$round RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl || exit 1; \
+	  for mode in $(ECO_MODES); do \
+	    ECO_INPUT=eco_work.odb ECO_OUTPUT=eco_work.odb ECO_MODE=$$mode ECO_REPAIR=1 $(ECO_ENV) \
+	      $(ECO_RUN)=eco_repair_$${mode}_$$round RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
+	  done; \
+	  ECO_INPUT=eco_work.odb ECO_OUTPUT=eco_routed.odb $(ECO_ENV) $(ECO_RUN)=eco_route_$$round RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl || exit 1; \
+	  ECO_INPUT=eco_routed.odb $(ECO_ENV) $(ECO_RUN)=eco_extract_routed_$$round RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl || exit 1; \
+	  failed=0; \
+	  for mode in $(ECO_MODES); do \
+	    ECO_INPUT=eco_routed.odb ECO_MODE=$$mode ECO_REPAIR=0 $(ECO_ENV) \
+	      $(ECO_RUN)=eco_check_$${mode}_$$round RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || failed=1; \
+	  done; \
+	  if [ $$failed = 0 ]; then break; fi; \
+	  if [ $$round = $(lastword $(ECO_ROUNDS)) ]; then exit 1; fi; \
+	  cp $(RESULTS)/eco_routed.odb $(RESULTS)/eco_work.odb; \
 	done
 	cp $(RESULTS)/eco_routed.odb $@
 
