@@ -279,3 +279,23 @@ area after the stage; utilization counts cells and macros over the core.
      - not run
      - 62% after the tree (1.0: 64%)
      - r14.rst
+   * - t15
+     - 333ca84, tree stage of 389ec50
+     - scout from an empty build folder to the ECO; the ECO's second round by hand
+     - -1.214 (``jtag_tdo``) after the second ECO round, every other path met
+     - 0 without ``jtag_tdo``
+     - met at both corners (ECO check)
+     - 0
+     - 0 router violations
+     - as r14
+     - r15.rst
+   * - r15
+     - 4d5df23
+     - ``make signoff`` from an empty build folder, stopped by the ECO's check
+     - -1.24 at global routing (``jtag_tdo``); -0.212 after the ECO (func and bist)
+     - -0.294 after the ECO
+     - met after the tree
+     - 0
+     - not read
+     - not read
+     - r15.rst

@@ -183,6 +183,8 @@ hand-off view back with the tool that consumes it.
 
 ## Status
 
+Main mends seven defects at the ports (design review R44 to R50) on top of release 1.1's power batch. Its build r15 stopped at the ECO's check (func and bist -0.212 ns after routing), and the ECO now runs a second round, which met every mode but `jtag_tdo` on the scout run t15 (run record "Run r15: seven port defects mended"). No layout of main is signed off; the table above is release 1.0's.
+
 Version 1.0 is released as stated above and is not signed off: two
 pending items stay open, `jtag_tdo` (R1, R14) and the signal-layer count
 of the bond-pad ports (`tool:`). Version 1.1 is in progress on main and
