@@ -20,10 +20,11 @@ PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_relea
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl cts_repair.tcl)
 ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
 ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_tdo_path.tcl eco_timing.tcl eco_route.tcl)
+CLOCK_SOURCE_SCRIPTS := flow/scripts/eco_clock_sources.tcl
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
 GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 
-.PHONY: all synth floorplan place cts route eco final gds signoff views \
+.PHONY: all synth floorplan place cts route eco clock-sources final gds signoff views \
   check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
   scan-chains four-state four-state-netlist four-state-case power power-cts power-case power-breakdown-case \
   sources picture check-layers check-layers-case early clean FORCE
@@ -43,6 +44,7 @@ $(eval $(call stage_hash,place,$(PLACE_SCRIPTS) flow/config.mk))
 $(eval $(call stage_hash,cts,$(CTS_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,route,$(ROUTE_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,eco,$(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
+$(eval $(call stage_hash,clock_sources,$(CLOCK_SOURCE_SCRIPTS) $(ECO_SCRIPTS) $(CONSTRAINTS) flow/backend.mk))
 $(eval $(call stage_hash,final,$(FINAL_SCRIPTS) flow/backend.mk))
 $(eval $(call stage_hash,gds,$(GDS_SCRIPTS)))
 
@@ -60,6 +62,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route_routed.odb
 eco: $(RESULTS)/5_route_eco.odb
+clock-sources: $(RESULTS)/5_route_clocks.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/kollam_tdoa.gds
 
@@ -125,9 +128,32 @@ $(RESULTS)/5_route_eco.odb: $(RESULTS)/5_route_routed.odb $(HASHES)/eco.sha
 	done
 	cp $(RESULTS)/eco_routed.odb $@
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/final.sha
+# Every clock pin keeps the clock source that it had after placement (see
+# eco_clock_sources.tcl): pins that the tree's hook moved onto another
+# source go back to a net of their own, and the changed nets are routed and
+# every mode checked by the ECO's own scripts, in a results folder of its
+# own so that the ECO's files stay as they were.
+CLOCK_SOURCES := $(RESULTS)/clock_sources
+CLOCK_SOURCES_RUN = $(ORFS) run RESULTS_DIR=$(CLOCK_SOURCES) REPORTS_DIR=$(CLOCK_SOURCES) RUN_LOG_NAME_STEM
+$(RESULTS)/5_route_clocks.odb: $(RESULTS)/5_route_eco.odb $(HASHES)/clock_sources.sha
+	rm -rf $(CLOCK_SOURCES)
+	mkdir -p $(CLOCK_SOURCES)
+	cp $(RESULTS)/eco_*_start.slack $(RESULTS)/eco_*_repair.slack $(CLOCK_SOURCES)/
+	ECO_INPUT=../3_place.odb CLOCK_SOURCES_STEP=write CLOCK_SOURCES=$(CLOCK_SOURCES)/placed.txt \
+	  $(CLOCK_SOURCES_RUN)=eco_clock_sources_placed RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_sources.tcl
+	ECO_INPUT=../5_route_eco.odb ECO_OUTPUT=clock_work.odb CLOCK_SOURCES_STEP=repair CLOCK_SOURCES=$(CLOCK_SOURCES)/placed.txt \
+	  $(CLOCK_SOURCES_RUN)=eco_clock_sources RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_sources.tcl
+	ECO_INPUT=clock_work.odb ECO_OUTPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_SOURCES_RUN)=eco_clock_route RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
+	ECO_INPUT=clock_routed.odb $(ECO_ENV) $(CLOCK_SOURCES_RUN)=eco_clock_extract RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl
+	for mode in $(ECO_MODES); do \
+	  ECO_INPUT=clock_routed.odb ECO_MODE=$$mode ECO_REPAIR=0 $(ECO_ENV) \
+	    $(CLOCK_SOURCES_RUN)=eco_clock_check_$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl || exit 1; \
+	done
+	cp $(CLOCK_SOURCES)/clock_routed.odb $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route_clocks.odb $(HASHES)/final.sha
 	$(ORFS) clean_finish
-	cp $(RESULTS)/5_route_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route_clocks.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_route_routed.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
