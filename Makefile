@@ -274,10 +274,12 @@ power-cts: $(RESULTS)/4_cts.odb
 	    openroad -no_init -no_splash -exit -threads 4 scripts/power_breakdown.tcl || exit 1; \
 	done
 
-# The IR check must fail at three times the measured activity
+# The IR check must fail at five times the measured activity. The BIST
+# window's drop is 0.45% of the supply on r16 (0.63% on r11, before the clock
+# gates), so three times no longer crossed the 1.6% bar there (1.34%).
 power-case: $(RESULTS)/6_final.odb
 	$(call fails_with,FLW-0962,build/cases/power.log, \
-	  POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/case POWER_CORNER=fast POWER_ACTIVITY_SCALE=3 \
+	  POWER_ACTIVITY=$(POWER)/bist.nets POWER_OUT=$(POWER)/case POWER_CORNER=fast POWER_ACTIVITY_SCALE=5 \
 	  openroad -no_init -no_splash -exit -threads 8 scripts/power_ir.tcl)
 
 # The classes of the breakdown must fail to add up when one is left out

@@ -8,9 +8,9 @@ and R10 to R14 on the plan once those were fixed. Every fix is now part of the
 Kollam-TDOA specification. The last column names the testbench runs by their
 plusargs and the sign-off reports that cover each finding, and each figure
 there names the run that made it. Every testbench run named passed in the
-full sign-off run on r11, the release build, on the RTL and on the
-synthesized and final netlists (17 of 17 bench runs, 24 of 24 gate-level
-items). The findings still open are listed at the end.
+full sign-off run on r16, the build of main, on the RTL and on the
+synthesized and final netlists (17 of 17 bench runs, GATESIM gate-level
+items), as they did on r11, the build of release 1.0. The findings still open are listed at the end.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ items). The findings still open are listed at the end.
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - open. Sign-off timing of r11 reads -1.166 ns in func and bist at
-       the slow corner (r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the
+     - open. Sign-off timing of r16 reads -1.157 ns in func and bist at
+       the slow corner (r11: -1.166 ns, r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the
        row stands in the pending list.
        ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
        20 MHz, with scans paused in Pause-DR and Pause-IR
@@ -191,8 +191,8 @@ items). The findings still open are listed at the end.
      - open with R1. The run record "jtag_tdo against its budget" shows
        three attempts (pad cell, clock path, enable path) that all miss by
        1.16 ns or more on r2, because the clock pad's fall arc and the pad's
-       enable arc alone exceed the budget. On r11 the path reads -1.166 ns
-       (r9: -1.147 ns, r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
+       enable arc alone exceed the budget. On r16 the path reads -1.157 ns
+       (r11: -1.166 ns, r9: -1.147 ns, r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
        3 pF)
 
 Findings after the first full pass
@@ -629,14 +629,29 @@ RTL before its fix.
      - A stream event's abort keeps ``cir_valid``, in the RTL and in the
        reference model.
      - ``+test=sweep``, fe_clk stopped in a tracked blink
+   * - R51
+     - The tree's hook gathers the host output registers as every register
+       within two cells of the ``spi_miso`` and ``spi_irq`` pads. Through
+       the scan-out muxes that takes the last register of two chains, and
+       the hook moved their clock pins onto its free-clock branch. On r16
+       the report queue's SRAM read register ``dout[14]`` and the tracker's
+       ``ctx_last[30]`` lost their clock gates, and the first sign-off of
+       that layout failed equivalence on the first.
+     - high
+     - A stage after the ECO traces every clock pin back to its source (a
+       clock pad or a clock gate, with the inverters' parity), puts each pin
+       whose source differs from the placed database's back on a net of its
+       own source, routes and checks the change. The hook is unchanged.
+     - sign-off's equivalence check on r16 (fails before the stage, passes
+       after); the stage's log on r16 (2 of 9,893 pins found and moved back)
 
 Open findings
 -------------
 
-One finding is still open on r11:
+One finding is still open on r16:
 
-- R1 and R14: ``jtag_tdo`` misses by 1.166 ns in func and bist at the slow
-  corner, since the two pad arcs alone exceed the 40% budget. Three
+- R1 and R14: ``jtag_tdo`` misses by 1.157 ns in func and bist at the slow
+  corner (r11: 1.166 ns), since the two pad arcs alone exceed the 40% budget. Three
   attempts are recorded in the run record "jtag_tdo against its budget
   (three attempts)", and the miss stays on the pending list with that cause.
 
@@ -667,9 +682,11 @@ of the specification, and each is listed with its reason.
    * - On r9 the power check's failing case (three times the activity)
        failed on ``VDD`` alone, with ``VSS`` at 1.596%.
      - Closed on r11, where the case fails on both rails (``VDD`` 1.895%,
-       ``VSS`` 1.714%, against 1.6%). Nothing in the case changed, so a
-       later layout can again leave one rail just under the bar.
-     - ``make power-case`` on r9 and r11
+       ``VSS`` 1.714%, against 1.6%). On r16, with the clock gates of
+       release 1.1, three times the activity gave 1.342% and 1.083%, so the
+       case did not fail; it now takes five times. A later layout can again
+       leave a rail under the bar at that scale.
+     - ``make power-case`` on r9, r11 and r16
    * - The ECO's incremental routing reroutes about 9,000 neighbour nets
        (9,633 on r11) and takes 30 to 40 minutes, and the global routing
        stage takes 38 minutes, 30 of them in the repairs and antenna rounds
@@ -687,6 +704,17 @@ of the specification, and each is listed with its reason.
        model gives the exact arrival, and the three-report check of
        ``spi_irq`` reads each report's anchor, kind and ``cir_valid`` only.
      - the ``+test=sweep`` run with its blinks moved to 1,890,208
+   * - The ``spi_miso`` output has almost no setup margin at the slow
+       corner: its pad's enable arc into 3.25 pF takes 3.43 ns, and with
+       the longer clock tree of release 1.1 (about 2.3 ns to the registers)
+       the 5% derates take about 0.23 ns. On r16 sign-off meets it, while
+       the ECO's own extraction reads -0.056 ns, and -0.209 ns before the
+       clock-source stage took two registers off the host output branch.
+     - Sign-off passes it. The host output registers may stand at most
+       0.3 ns ahead of the mean clock arrival, and no tap of the register
+       tree within that bound and the clock slew limit gave more lead on
+       r16 (run record "Run r16").
+     - the ECO's checks and sign-off's slack check on r16
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's
        inputs.
