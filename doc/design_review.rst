@@ -9,7 +9,7 @@ Kollam-TDOA specification. The last column names the testbench runs by their
 plusargs and the sign-off reports that cover each finding, and each figure
 there names the run that made it. Every testbench run named passed in the
 full sign-off run on r16, the build of main, on the RTL and on the
-synthesized and final netlists (17 of 17 bench runs, GATESIM gate-level
+synthesized and final netlists (17 of 17 bench runs, 24 of 24 gate-level
 items), as they did on r11, the build of release 1.0. The findings still open are listed at the end.
 
 .. list-table::
@@ -710,10 +710,12 @@ of the specification, and each is listed with its reason.
        the 5% derates take about 0.23 ns. On r16 sign-off meets it, while
        the ECO's own extraction reads -0.056 ns, and -0.209 ns before the
        clock-source stage took two registers off the host output branch.
-     - Sign-off passes it. The host output registers may stand at most
-       0.3 ns ahead of the mean clock arrival, and no tap of the register
-       tree within that bound and the clock slew limit gave more lead on
-       r16 (run record "Run r16").
+     - Sign-off passes it, with the host output registers 0.225 ns ahead
+       of the mean clock arrival, where it allows 0.5 ns on this chip. A
+       move of their branch to another tap of the register tree was tried
+       on r16 within 0.29 ns (the bound that the tree stage's comment
+       names, stricter than sign-off's) and the clock slew limit, and none
+       gave more lead (run record "Run r16").
      - the ECO's checks and sign-off's slack check on r16
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's

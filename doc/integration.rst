@@ -196,7 +196,8 @@ For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
 which fits 20 MHz, but in run r11 it takes 5.97 ns at the slow corner with a
-1.5 ns TCK edge (sign-off's -1.166 ns against the 4.8 ns budget), and
+1.5 ns TCK edge (sign-off's -1.166 ns against the 4.8 ns budget; -1.157 ns on
+r16, the build of main), and
 6.17 ns with sign-off's 0.2 ns clock uncertainty. Of that, the ``jtag_tck``
 input pad takes 1.78 ns and the ``jtag_tdo`` pad 3.43 ns. The TCK period
 must therefore be at least ten times that::
@@ -492,7 +493,7 @@ and every supply pin connected. Two items are left:
      - figure
      - what it means outside the chip
    * - ``jtag_tdo``, pending
-     - -1.166 ns in func and bist
+     - -1.166 ns in func and bist on r11, -1.157 ns on r16
      - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
    * - signal layers
      - 40 ports on TopMetal2

@@ -1449,7 +1449,8 @@ fall arc (0.68 to 0.89 ns with a fast edge), one inverter, clock-to-output
 3.15 ns) take about 4.6 ns, or 4.85 ns with the 5% derate. We use the 16 mA
 pad because the pad Liberty shows it faster than the 30 mA one at 3 pF
 (about 3.15 against 3.37 ns at the slow corner). This is the tightest path
-in the chip. On r11's routed layout it misses by 1.166 ns (run record
+in the chip. On r16's routed layout it misses by 1.157 ns (run record
+"Run r16"; on r11, 1.166 ns, run record
 "Release run r11"), because the clock pad's fall arc at the 1.5 ns TCK edge
 takes 1.78 ns there and the output pad 3.43 ns into 3.25 pF. The run record
 "jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,

@@ -299,3 +299,13 @@ area after the stage; utilization counts cells and macros over the core.
      - not read
      - not read
      - r15.rst
+   * - r16
+     - 4d5df23 to routing (r15's stages), ECO at b213d13, clock-source stage and sign-off at bd8d955
+     - ECO in two rounds, clock-source stage, GDS, full sign-off (SIGNOFF OPEN) and own checks
+     - sign-off: -1.157 (``jtag_tdo``), every other path met
+     - sign-off: only ``jtag_tdo``
+     - sign-off: 0.068 slow, 0.037 fast (func); 0.029 (shift, fast)
+     - 0
+     - clean (sign-off)
+     - 60.4% after scan and repair
+     - r16.rst

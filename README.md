@@ -5,10 +5,10 @@ built as a full chip on IHP SG13G2. It takes 2-bit I and Q samples from the
 radio at 499.2 MS/s, adds each anchor's preamble coherently, correlates it with
 the preamble code, finds the first path and tracks 32 anchors. The host reads
 arrival reports and channel impulse responses over SPI, and a JTAG TAP runs
-memory BIST on the nine SRAM macros. The core runs at 140 MHz with 46,707
-cells after synthesis (r11) inside a ring of 64 pads.
+memory BIST on the nine SRAM macros. The core runs at 140 MHz with 45,079
+cells after synthesis (r16) inside a ring of 64 pads.
 
-![Routed layout of kollam_tdoa after the timing ECO and the clock-pin stage, before seal ring and fill (run r11, the build of release 1.0)](runs/layout.png)
+![Routed layout of kollam_tdoa after the timing ECO and the clock-source stage, before seal ring and fill (run r16, the build of main at commit bd8d955)](runs/layout.png)
 
 The design is described in the Kollam-TDOA specification, its pins and
 registers in the Kollam-TDOA interface document, the bond pads in the
@@ -23,43 +23,41 @@ utilization.
 ## Targets and results
 
 Timing targets are at the slow corner (1.08 V, 125 C), and hold is also
-checked at the fast corner. Every figure marked r11 comes from the
-sign-off of r11 (`make signoff`, `--record`, twelve cores; run record
-"Release run r11", runs/signoff.csv) or, where the row says so, from our
-own checks that `make signoff` ran after it on the same layout. Run r12,
-one uninterrupted `make signoff` of version 1.0 (commit 1543628) from an empty build
-folder, gave every one of these figures again (run record "Release
-confirmation run r12"). Rows that name another run keep its figures. The
-table is release 1.0's. Main now carries release 1.1 (see below), which is
-not yet routed, so only the power row gives a figure of 1.1.
+checked at the fast corner. Every figure marked r16 comes from the
+sign-off of r16, the layout of main at commit bd8d955 (`signoff run
+signoff/kollam_tdoa.toml --record -j 12`, the command of `make signoff`;
+run record "Run r16", runs/signoff.csv), or, where the row says so, from
+our own checks of `make signoff` on the same layout. Rows that name
+another run keep its figures. Release 1.0's figures are those of r11 (run
+record "Release run r11").
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk`, func | 140 MHz (7.142 ns), setup and hold met | setup met on every path but `jtag_tdo`; hold met at both corners (worst 0.028 ns) | r11 |
-| `jtag_tdo` | 40% of TCK outside the pins | -1.166 ns at the slow corner (pending, see Release 1.0); r9: -1.147 ns | r11 |
-| front-end capture | data 1.0 to 6.5 ns after each edge | setup met on every falling-edge and rising-edge register at the slow corner; hold met at the fast one | r11 |
-| modes | func, shift, capture, bist closed at both corners | setup met in shift and capture, and in func and bist but for `jtag_tdo`; hold met in every mode at both corners | r11 |
-| clock tree | clock-pin slew at most 150 ps (typical), port skew | every one of 9,772 clock pins within 150 ps (typical) after the clock-pin stage (one latch at 152.01 ps before it); port skew met | r11 |
-| slew, capacitance, fanout | Liberty's limits | every pin within its limits (37 of 37 items); r9: one capacitance pin, CTX `A_DOUT[2]` at 65.38 fF against 64 fF | r11 |
-| antennas | none | none | r11 |
-| instances before scan | about 31,000 (bar 62,000) | 46,707 cells as synthesis counts them, buffers and ties included | r11 |
-| starting utilization | 52% | 51.97% of the frozen outline; 60.7% after scan and repair (`make check-floorplan`) | r11 |
-| die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | r11 |
-| peak power | larger of back-to-back tracked blinks and all-macro BIST | our own run (`make power`): all-macro BIST 144.2 mW, the larger case, and back-to-back tracked blinks 116.9 mW at the fast corner (the Kollam-TDOA peak power and IR drop report); sign-off's power check passes (143.30 mW in its BIST window at the fast corner) | r11 |
-| core power in the tracked-blink window | release 1.1: at least 20% below 1.0 at the typical corner, same window and script | 1.0: 100.15 mW (r13, routed) and 99.03 mW (r13, after the tree); 1.1 trial: 54.18 mW after the tree, 45.3% below 1.0 on the same kind of database; cells and macros, macro power from counted accesses (`make power`; run records "Power breakdown of 1.0" and "Trial run r14 of release 1.1"); 1.1 is not yet routed | r13, r14 |
-| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run: `VDD` 8.34 mV and `VSS` 7.54 mV in BIST, so 0.79% and 0.71% at 1.25 times; sign-off's IR check passes (`VDD` 8.26 mV, `VSS` 7.46 mV at the fast corner, so 0.78% and 0.71% at 1.25 times) | r11 |
-| tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | r11 |
-| cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | r11 |
-| samples dropped in the workload | 0 | 0 | r11 |
-| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 1,221 x 8, 3 lockup latches (chain file from r11's final database); shift simulation through every chain of the final netlist passes (`make check-scan`, 286 s) | r11 |
-| memory BIST from the TAP | every macro passes on the routed netlist | gate-level simulation 24 of 24 on the synthesized and final netlists, with a fault in each macro in turn (`+test=tap +sram_fault=each`) | r11 |
-| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.5% lines, 96.8% branches by the design's own bench; 27 of 30 and 16 of 20 mutants | r11 |
-| equivalence, LVS, grid, macros | clean | pass | r11 |
-| crossings | every crossing has its scheme | 16 of 16 | r11 |
-| DRC | clean, no waiver | clean: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads, where a bond pad meets its I/O cell, are not counted by sign-off); 106 minutes | r11 |
-| signal layers | Metal1 to Metal5 | our own check (`make check-layers`): 0 of 53,262 nets with a wire above Metal5; sign-off counts the 40 signal ports on their bond pads on TopMetal2 (pending, `tool:`) | r11 |
-| pinout | 64 pads as the Kollam-TDOA pinout | 64 pads, 0 differences from the DEF (`make check-pinout`); the pinout written from r11's database equals r9's | r11 |
-| hand-off views | read back by their consumers | LEF, Liberty at both corners, netlist with SPEF at three corners and SDC per mode read back; worst slacks match sign-off's (run record "Hand-off views") | r11 |
+| core clock `clk`, func | 140 MHz (7.142 ns), setup and hold met | setup met on every path but `jtag_tdo`; hold met at every corner (worst 0.068 ns slow, 0.055 ns typical, 0.037 ns fast) | r16 |
+| `jtag_tdo` | 40% of TCK outside the pins | -1.157 ns at the slow corner (pending, see Status); r11: -1.166 ns | r16 |
+| front-end capture | data 1.0 to 6.5 ns after each edge | setup met on every falling-edge and rising-edge register at the slow corner; hold met at the fast one | r16 |
+| modes | func, shift, capture, bist closed at every corner | setup met in shift and capture, and in func and bist but for `jtag_tdo`; hold met in every mode at every corner (worst 0.029 ns, shift, fast) | r16 |
+| clock tree | clock-pin slew at most 150 ps (typical), registers at ports near the mean | every clock pin within 150 ps at the typical corner (worst 146.89 ps); `clk` port registers at most 0.225 ns from the mean (bound 0.5 ns); 32 of 32 items | r16 |
+| slew, capacitance, fanout | Liberty's limits | every pin within its limits (37 of 37 items) | r16 |
+| antennas | none | none | r16 |
+| instances before scan | about 31,000 (bar 62,000) | 45,079 cells as synthesis counts them, buffers and ties included (r11: 46,707) | r16 |
+| starting utilization | 52% | 51.70% of the frozen outline; 60.4% after scan and repair (`make check-floorplan`) | r16 |
+| die | square, never grown | 2,448 um square, core 1,713.60 by 1,716.12 um (2,940,743 um2), frozen at RTL freeze | r16 |
+| peak power | larger of back-to-back tracked blinks and all-macro BIST | our own run (`make power`): all-macro BIST 94.7 mW, the larger case, and back-to-back tracked blinks 59.6 mW at the fast corner; sign-off's power check passes (94.84 mW in its BIST window at the fast corner); r11: 144.2 and 116.9 mW | r16 |
+| core power in the tracked-blink window | release 1.1: at least 20% below 1.0 at the typical corner, same window and script | 55.54 mW on the routed layout, 44.5% below 1.0's 100.15 mW (r13, routed); cells and macros, macro power from counted accesses (`make power`; run record "Power breakdown of 1.0" for 1.0) | r16, r13 |
+| static IR drop per rail | 2% at 1.25 times peak power, fed at the pads | our own run: `VDD` 5.91 mV and `VSS` 4.77 mV in BIST, so 0.56% and 0.45% at 1.25 times; sign-off's IR check passes with the same drops (0.447% and 0.361% at peak power) | r16 |
+| tracked release, scaled to 8 lag accumulators | at most 1,400 cycles | 2,035 at 4, so 1,018 | r16 |
+| cold search, scaled to 8 lag accumulators | at most 8,200 cycles | 16,132 at 4, so 8,066 | r16 |
+| samples dropped in the workload | 0 | 0 | r16 |
+| scan chains | 8, balanced within one flip-flop, lockup latch at each domain change | 4 chains of 1,221 and 4 of 1,220 flip-flops, 3 lockup latches; shift simulation through every chain of the final netlist passes (`make check-scan`, 223 s) | r16 |
+| memory BIST from the TAP | every macro passes on the routed netlist | gate-level simulation 24 of 24 on the synthesized and final netlists, with a fault in each macro in turn (`+test=tap +sram_fault=each`) | r16 |
+| coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 98.7% lines, 97.2% branches by the design's own bench; 26 of 30 and 14 of 20 mutants, at the bars (r11: 27 and 16) | r16 |
+| equivalence, LVS, grid, macros | clean | pass; equivalence passes after the clock-source stage and failed on one register before it (run record "Run r16") | r16 |
+| crossings | every crossing has its scheme | 16 of 16 | r16 |
+| DRC | clean, no waiver | clean: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads, where a bond pad meets its I/O cell, are not counted by sign-off); 61 minutes | r16 |
+| signal layers | Metal1 to Metal5 | our own check (`make check-layers`): 0 of 53,030 nets with a wire above Metal5; sign-off counts the 40 signal ports on their bond pads on TopMetal2 (pending, `tool:`) | r16 |
+| pinout | 64 pads as the Kollam-TDOA pinout | 64 pads, 0 differences from the DEF (`make check-pinout`) | r16 |
+| hand-off views | read back by their consumers | not written for r16; r11's views are release 1.0's (run record "Hand-off views") | r11 |
 
 ## Release 1.0
 
@@ -138,9 +136,12 @@ bench is locked in this release (run record "Trial run r14 of release
 corner after the tree against 99.03 mW for 1.0, but its tree left the gated branches out of balance
 (1,627 hold buffers after the tree against 480). The tree's hook on main
 now balances them with short buffer chains beside each gate (54 of 55
-branches within 0.1 ns, 792 hold buffers, on r14's placement), not yet
-taken past the tree. Not yet done: a routed and signed-off build of 1.1
-from a clean checkout, its views, and `signoff run --release`.
+branches within 0.1 ns, 792 hold buffers, on r14's placement). Run r16,
+the routed build of main with this batch and the seven port-defect fixes,
+draws 55.54 mW in the window at the typical corner, 44.5% below 1.0 (the
+table above). Not yet done: 1.1's release steps, which wait behind the
+defect fixes: a build of a release commit from an empty build folder in one
+`make signoff`, its views, and `signoff run --release`.
 
 Release 1.0 stays buildable from its commit: `git checkout 1543628` and
 `make signoff` in a fresh clone with an empty `build/`. On this machine the
@@ -164,6 +165,7 @@ bash .ci/run        # the test command: bench, coverage and mutants, four-state 
 make gds            # synthesis to the filled GDS in build/, each stage redone when its inputs' content changes
 make signoff        # the GDS, then the full sign-off run and our own checks
 make eco            # the timing ECO on the routed database, one repair session per mode
+make clock-sources  # clock pins back on the clock source they had after placement, on the ECO's result
 make power-cts      # the tracked blinks' power after the tree, to judge a change before routing
 make views          # hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF per corner, SDC per mode
 ```
@@ -183,36 +185,69 @@ hand-off view back with the tool that consumes it.
 
 ## Status
 
-Main mends seven defects at the ports (design review R44 to R50) on top of release 1.1's power batch. Its build r15 stopped at the ECO's check (func and bist -0.212 ns after routing), and the ECO now runs a second round, which met every mode but `jtag_tdo` on the scout run t15 (run record "Run r15: seven port defects mended"). No layout of main is signed off; the table above is release 1.0's.
+Main mends seven defects at the ports (design review R44 to R50) on top of
+release 1.1's power batch, and its layout r16 is built and through the full
+sign-off (run record "Run r16"). The sign-off ended
 
-Version 1.0 is released as stated above and is not signed off: two
-pending items stay open, `jtag_tdo` (R1, R14) and the signal-layer count
-of the bond-pad ports (`tool:`). Version 1.1 is in progress on main and
-has no signed-off build yet (see Release 1.1, in progress). The closure work from r7 to r11 is told in
-the run records "Closure run r7" to "Release run r11", and its repetition from
-an empty build folder in "Release confirmation run r12", and in the design
+    SIGNOFF OPEN kollam_tdoa (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+so r16 is **not signed off**. Its two open items are the pending rows of
+`signoff/pending`, as on release 1.0:
+
+| pending row | figure on r16 | cause |
+|---|---|---|
+| `slack:output_setup/func/slow_1p08V_125C`, `slack:output_setup/bist/slow_1p08V_125C` | only `jtag_tdo` misses setup (1 of 8 output endpoints), by 1.157 ns, in each | as on release 1.0 (see there): the two pad arcs alone exceed the 4.8 ns inside the pins |
+| `routing:top_layer` | 40 nets above Metal5 | `tool:` the 40 signal ports on their bond pads on TopMetal2, tried again on r16 with signoff 1.6d; our own check (`make check-layers`) stands in and finds no signal wire above Metal5 |
+
+The sign-off ran in a clone outside the project's folder, so its `lock`
+check had no lock to compare (not applicable; r11 counted it among 27
+passed). `signoff lock` on the main checkout passes.
+
+How r16 was built, plainly: it continues the build folder of r15 (`make
+signoff` of 4d5df23 from an empty folder, stopped at the ECO's check), whose
+synthesis to routing stages the later commits left unchanged. `make
+signoff` at b213d13 ran the ECO's two rounds, the GDS and a sign-off that
+failed equivalence on one register; the clock-source stage (commit
+bd8d955, design review R51) mended that, and `make gds` at that commit
+built the final stage and the GDS. The sign-off command and our own checks
+of `make signoff` then ran side by side on that GDS rather than one after
+the other. r16 is therefore not one uninterrupted `make signoff` from an
+empty build folder; a rebuild of bd8d955 or later in a fresh clone has not
+been run.
+
+Version 1.0 is released as stated above and is not signed off (two pending
+items, as on r16). The closure work from r7 to r11 is told in the run
+records "Closure run r7" to "Release run r11", and its repetition from an
+empty build folder in "Release confirmation run r12", and in the design
 review's findings R15 to R34. Known weaknesses that break no limit of the
 specification are listed in the design review, Known weaknesses.
 
-Our own checks on r11, which `make signoff` ran after the command, all
-passed, and each failing case failed on its planted fault (run record
-"Release run r11", Own checks):
+Our own checks on r16, run as `make signoff` runs them (`make -k` of its
+list), all passed, and each failing case failed on its planted fault but
+one: the IR check's case at three times the BIST activity passed on r16
+(1.342% and 1.083% against 1.6%), because the clock gates of 1.1 cut the
+BIST window's power; the case now takes five times the activity (commit
+74787dd) and fails as it must (2.237% and 1.805%):
 
-| check | result on r11 |
+| check | result on r16 |
 |---|---|
-| check-floorplan | pass, 51.97% at the start, 60.7% after scan and repair |
-| check-tm2 | pass, 248 TopMetal2 shapes, no spacing violation |
-| check-scan | pass, 8 chains of 1,221 flops and 3 lockup latches shifted through the final netlist |
+| check-floorplan | pass, 51.70% at the start, 60.4% after scan and repair |
+| check-clock-pins | pass, no clock pin on 532 trunk nets, on the tree's and the final database |
+| check-tm2 | pass, 248 TopMetal2 shapes, 151 wide, no spacing violation |
+| check-scan | pass, 8 chains of 1,220 or 1,221 flops and 3 lockup latches shifted through the final netlist |
 | four-state, four-state-netlist | pass, every pad output and enable known after reset |
-| power | pass, BIST 144.2 mW (`VDD` 8.34 mV, `VSS` 7.54 mV), tracked blinks 116.9 mW |
-| check-layers | pass, no signal wire above Metal5 |
+| power | pass, BIST 94.7 mW (`VDD` 5.91 mV, `VSS` 4.77 mV), tracked blinks 59.6 mW, fast corner |
+| check-layers | pass, 0 of 53,030 nets above Metal5 |
 | check-pinout | pass, 0 differences from the DEF |
 | check-capture | pass, 0 mismatches with SDF at both corners |
 
-Mutants: 27 of 30 and 16 of 20 are killed on r11. The survivors
-(`state == WAIT_START` stuck at 1 in the derotator, `scan_en` held at 0,
-which shows only in scan shift, and five others) are argued in the run
-record "Closure run r3".
+Mutants: 26 of 30 and 14 of 20 are killed on r16, at the bars. The
+survivors are named by sign-off's mutants check; among them `!sfd` stuck at
+1 in the tracker's abort condition (run record "Run r15: seven port defects
+mended").
+
+Release 1.0's own checks on r11 (run record "Release run r11", Own checks)
+all passed in the same way.
 
 CI: a fresh clone of commit 07e7936 ran the test command in 916 s (rc 0)
 on seven cores of this machine, with a sign-off running beside it.
