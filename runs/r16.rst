@@ -231,3 +231,20 @@ against 0.63% on r11, since the clock gates of 1.1 cut its power from
 The tracked-blink window's 55.54 mW at the typical corner is 44.5% below
 1.0's 100.15 mW on its routed layout (run record "Power breakdown of
 1.0"), with the same window and script.
+
+Scout r17: head from an empty build folder
+------------------------------------------
+
+A fresh clone of commit 078a3cf with an empty build folder ran ``make cts``
+on eight threads while the test command ran in another clone beside it.
+Synthesis and the floorplan gave databases identical byte for byte to
+r15's, and every stage hash matched. Global placement did not: its first
+initial-placement iteration already differs (HPWL 11,775,881,745 against
+r15's 11,775,898,545, from the same input database), and the tree stage
+then ended with 905 hold buffers against 846, setup WNS -1.229 ns
+(``jtag_tdo``) against -1.240, and 480 trunk nets against 532. A rebuild of
+main in a fresh clone therefore gives a layout that differs from r16 in
+detail, as the rebuild r13 of release 1.0 differed from r11, and its figures
+would be its own. The cause of the difference in global placement was not
+found; r12 had repeated r11 exactly with nothing running beside it.
+

@@ -309,3 +309,13 @@ area after the stage; utilization counts cells and macros over the core.
      - clean (sign-off)
      - 60.4% after scan and repair
      - r16.rst
+   * - r17
+     - 078a3cf
+     - scout from an empty build folder to the tree stage, beside a CI run
+     - -1.229 after the tree (``jtag_tdo``; r15: -1.240)
+     - -1.229 after the tree
+     - 0.092 slow, 0.038 fast after the tree
+     - not run
+     - not run
+     - as r15
+     - r16.rst

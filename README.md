@@ -212,8 +212,12 @@ bd8d955, design review R51) mended that, and `make gds` at that commit
 built the final stage and the GDS. The sign-off command and our own checks
 of `make signoff` then ran side by side on that GDS rather than one after
 the other. r16 is therefore not one uninterrupted `make signoff` from an
-empty build folder; a rebuild of bd8d955 or later in a fresh clone has not
-been run.
+empty build folder. A scout of main (commit 078a3cf) from an empty build
+folder to the tree stage, with the test command running beside it, gave
+synthesis and floorplan databases identical to r15's but a different global
+placement from its first iteration (tree stage: 905 hold buffers against
+846, WNS -1.229 ns against -1.240), so a rebuild of main differs from r16
+in detail (run record "Run r16", Scout r17).
 
 Version 1.0 is released as stated above and is not signed off (two pending
 items, as on r16). The closure work from r7 to r11 is told in the run
@@ -249,5 +253,6 @@ mended").
 Release 1.0's own checks on r11 (run record "Release run r11", Own checks)
 all passed in the same way.
 
-CI: a fresh clone of commit 07e7936 ran the test command in 916 s (rc 0)
-on seven cores of this machine, with a sign-off running beside it.
+CI: a fresh clone of commit 078a3cf ran the test command with an empty
+HOME in about 13 minutes (rc 0) on this machine, with the scout r17 running
+beside it.
