@@ -717,6 +717,18 @@ of the specification, and each is listed with its reason.
        names, stricter than sign-off's) and the clock slew limit, and none
        gave more lead (run record "Run r16").
      - the ECO's checks and sign-off's slack check on r16
+   * - At the reset CARRIER_GAIN, a tracked blink within a degree of the I
+       or Q axis misses its SFD 8 and 10 times in 240 at 4 and 12 times the
+       noise's sigma (quantizer threshold at twice the sigma), where the
+       diagonal loses none. The loop moves f further on such a blink, the
+       rotated derotator table lowers thr of the silent SFD symbols (about
+       445 against 554 with the loop off) and their XI averages about +48,
+       so one of them is classed +1. More signal does not help.
+     - The behaviour is the specified one, and RTL and reference model
+       agree on it. A change to the loop or to the class test would be a
+       new release of the accumulator.
+     - ``python3 model/phase_sweep.py`` and ten bench cases (run record
+       "Blinks near the I or Q axis")
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's
        inputs.

@@ -352,11 +352,17 @@ finished symbol's class is +1. The accumulator reports
 resets to 3.
 
 The template always lies on a quadrant diagonal, so XI depends on the blink's
-own carrier phase. A blink whose samples lie on the I or Q axis gives about
-3 dB less XI than one on the diagonal (a factor of cos 45 degrees) and needs
-that much more signal to class its symbols +1. The carrier loop below takes
-no frequency error from that phase, only a gain that varies with it, but the
-class test keeps this loss.
+own carrier phase. A blink within a few degrees of the I or Q axis carries
+each pulse in one component of the 2-bit samples only, so its XI is about 0.6
+of a diagonal blink's (4 to 5 dB less) at any signal level. With the loop
+off, more signal makes up for it. At four times the noise's sigma, 2, 67 and
+199 of 240 such blinks miss their SFD with the radio's quantizer threshold at
+twice, once and half the sigma, and at twelve times the sigma none do. The
+carrier loop below takes no frequency error from that phase, only a gain that
+varies with it, but the class test keeps this loss. At the reset gain and a
+threshold of twice the sigma, 8 and 10 of 240 such blinks miss at four and
+twelve times the sigma, because the loop moves f on them and a silent SFD
+symbol is then classed +1 (run record "Blinks near the I or Q axis").
 
 Carrier loop
 ------------

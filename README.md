@@ -156,7 +156,7 @@ nets against 477), so its figures are r13's own.
 - KLayout, with the kit's DRC, LVS, seal-ring and fill scripts
 - the IHP SG13G2 PDK under `$PDK_ROOT`
 - GNU Make
-- Python 3 for the reference model (`python3 model/gen_cases.py` regenerates tests/cases, `python3 model/test_model.py` tests the model)
+- Python 3 for the reference model (`python3 model/gen_cases.py` regenerates tests/cases, `python3 model/test_model.py` tests the model, `python3 model/phase_sweep.py` sweeps a tracked blink's carrier phase)
 
 ## Running
 
