@@ -1,6 +1,86 @@
 Hand-off views
 ==============
 
+Views from r16
+--------------
+
+``make views`` wrote every hand-off view from the final database of r16 (the
+build of main, flow inputs of commit bd8d955), each Liberty corner in a
+session of its own, and ``make read-views`` read each one back with the tool
+that consumes it. ``make read-views-case`` then failed on its two planted
+faults (``the fast Liberty is no faster than the slow one``, and 120 routed
+nets without parasitics at each corner), as it must. The make targets ran
+in r16's build folder with the GDS and final database marked as old (``make
+-o``), so that nothing upstream was redone, and took about ten minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - read back by
+     - result on r16
+   * - LEF
+     - OpenROAD ``read_lef``
+     - block of 2448 by 2448 um, 40 signal pins
+   * - Liberty, slow and fast
+     - OpenSTA, the block in a wrapper
+     - 8 outputs timed, latest clock to output 7.984 ns slow, 5.358 ns fast
+   * - netlist with SPEF, slow, typical and fast
+     - OpenSTA, ``read_spef`` on the written netlist
+     - 53,072 nets extracted, every routed net annotated
+   * - SDC, each mode
+     - OpenSTA ``read_sdc``, each mode at each corner
+     - see below
+
+Worst slack of the written netlist, SPEF and SDC (ns), from
+``build/readback/*.txt``. A setup slack of 0.000 is a latch that borrows
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - hold slow
+     - setup typical
+     - hold typical
+     - setup fast
+     - hold fast
+   * - func
+     - -1.157 (``jtag_tdo``)
+     - 0.068
+     - met
+     - 0.055
+     - met
+     - 0.037
+   * - shift
+     - met
+     - 0.068
+     - met
+     - 0.055
+     - met
+     - 0.029
+   * - capture
+     - met
+     - 0.068
+     - met
+     - 0.055
+     - met
+     - 0.037
+   * - bist
+     - -1.157 (``jtag_tdo``)
+     - 0.068
+     - met
+     - 0.055
+     - met
+     - 0.037
+
+These agree with sign-off's timing of r16 (``jtag_tdo`` -1.1569 ns in func
+and bist at the slow corner, hold 0.0676, 0.0546 and 0.0367 ns in func, and
+0.029 ns in shift at the fast corner). ``make check-pinout`` found 0
+differences between the pinout and r16's DEF, and its case found the one
+moved pad.
+
 Views from r11
 --------------
 

@@ -57,7 +57,7 @@ record "Release run r11").
 | DRC | clean, no waiver | clean: every rule of the kit's deck, fill and density included (836 Pad.fR markers inside the kit's pads, where a bond pad meets its I/O cell, are not counted by sign-off); 61 minutes | r16 |
 | signal layers | Metal1 to Metal5 | our own check (`make check-layers`): 0 of 53,030 nets with a wire above Metal5; sign-off counts the 40 signal ports on their bond pads on TopMetal2 (pending, `tool:`) | r16 |
 | pinout | 64 pads as the Kollam-TDOA pinout | 64 pads, 0 differences from the DEF (`make check-pinout`) | r16 |
-| hand-off views | read back by their consumers | not written for r16; r11's views are release 1.0's (run record "Hand-off views") | r11 |
+| hand-off views | read back by their consumers | written from r16's final database and read back: LEF, Liberty at both corners (latest clock to output 7.984 ns slow, 5.358 ns fast), netlist with SPEF at three corners (53,072 nets, all annotated), SDC of each mode; worst slacks as sign-off's; the read-back case fails on its two faults (`make views read-views read-views-case`, run record "Hand-off views"); r11's views are release 1.0's | r16 |
 
 ## Release 1.0
 
@@ -139,9 +139,10 @@ now balances them with short buffer chains beside each gate (54 of 55
 branches within 0.1 ns, 792 hold buffers, on r14's placement). Run r16,
 the routed build of main with this batch and the seven port-defect fixes,
 draws 55.54 mW in the window at the typical corner, 44.5% below 1.0 (the
-table above). Not yet done: 1.1's release steps, which wait behind the
-defect fixes: a build of a release commit from an empty build folder in one
-`make signoff`, its views, and `signoff run --release`.
+table above). r16's hand-off views are written and read back (run record
+"Hand-off views"). Not yet done: 1.1's other release steps, a build of a
+release commit from an empty build folder in one `make signoff`, and
+`signoff run --release`.
 
 Release 1.0 stays buildable from its commit: `git checkout 1543628` and
 `make signoff` in a fresh clone with an empty `build/`. On this machine the
