@@ -644,6 +644,21 @@ RTL before its fix.
        own source, routes and checks the change. The hook is unchanged.
      - sign-off's equivalence check on r16 (fails before the stage, passes
        after); the stage's log on r16 (2 of 9,893 pins found and moved back)
+   * - R52
+     - Six loops in the placement, tree and ECO scripts ordered odb objects
+       with ``lsort -unique`` on their handles, whose text holds the
+       object's address. The order then changes from run to run. In the
+       build of main from an empty folder after r16 (r18) the tree hook
+       took the radio capture registers in another order than in r15 from
+       the same placed database, so its legalized wire length and every
+       stage after it differed.
+     - medium
+     - Each loop now sorts by name and looks the object up again. Two tree
+       stages from r18's placed database then wrote identical databases.
+     - the radio classes file and the tree log of r15 and r18 (placed
+       databases identical, class order and legalized wire length
+       different); two tree stages with the new scripts (identical
+       databases)
 
 Open findings
 -------------

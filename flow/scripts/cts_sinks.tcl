@@ -37,7 +37,10 @@ proc driving_registers {iterm depth} {
       }
     }
   }
-  return [lsort -unique $found]
+  # Sorted by name, because a handle's text holds its address and
+  # differs from run to run
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap inst $found {$inst getName}]] {$block findInst $name}]
 }
 
 # Root nets, kept by name because the tree builder renames nothing upstream of its root buffer
@@ -122,7 +125,8 @@ foreach bterm [$block getBTerms] {
 set ::radio_rise {}
 set ::radio_fall {}
 set fall_nets {}
-foreach inst [lsort -unique $radio_registers] {
+foreach name [lsort -unique [lmap inst $radio_registers {$inst getName}]] {
+  set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
   set clock_net [$clock_pin getNet]
   if {$clock_net eq $fe_root} {
@@ -140,7 +144,8 @@ foreach inst [lsort -unique $radio_registers] {
 }
 
 # The inverters that clocked the falling-edge registers are left without loads
-foreach net [lsort -unique $fall_nets] {
+foreach name [lsort -unique [lmap net $fall_nets {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] == 1} {
     odb::dbInst_destroy [[$net getFirstOutput] getInst]
     odb::dbNet_destroy $net

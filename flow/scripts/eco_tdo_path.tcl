@@ -34,5 +34,6 @@ proc tdo_path_nets {} {
   if {[llength $nets] == 0} {
     utl::error FLW 958 "no register drives the jtag_tdo pad"
   }
-  return [lsort -unique $nets]
+  set block [ord::get_db_block]
+  return [lmap name [lsort -unique [lmap net $nets {$net getName}]] {$block findNet $name}]
 }

@@ -138,7 +138,8 @@ foreach pad [$block getInsts] {
     set start [list [expr {[$core xMax] - 40 * $site_width}] $middle_y left]
   }
 
-  foreach register [lsort -unique $registers] {
+  foreach name [lsort -unique [lmap register $registers {$register getName}]] {
+    set register [$block findInst $name]
     if {[$register getPlacementStatus] eq "FIRM"} {
       continue
     }

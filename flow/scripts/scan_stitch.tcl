@@ -504,7 +504,8 @@ lappend old_nets [scan_rewire [$retime findITerm SCE] $tie_net]
 lappend old_nets [scan_rewire [$retime findITerm SCD] $tie_net]
 
 # Ties that held the scan pins and now drive nothing
-foreach net [lsort -unique [lsearch -all -inline -not -exact $old_nets NULL]] {
+foreach name [lsort -unique [lmap net [lsearch -all -inline -not -exact $old_nets NULL] {$net getName}]] {
+  set net [$block findNet $name]
   set driver [$net getFirstOutput]
   if {[$net getITermCount] == 1 && [$net getBTermCount] == 0 && $driver ne "NULL" &&
       [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
