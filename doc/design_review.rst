@@ -641,9 +641,14 @@ RTL before its fix.
      - A stage after the ECO traces every clock pin back to its source (a
        clock pad or a clock gate, with the inverters' parity), puts each pin
        whose source differs from the placed database's back on a net of its
-       own source, routes and checks the change. The hook is unchanged.
+       own source, routes and checks the change. The hook now moves only
+       registers of the free tree onto its host output branch, and the
+       stage stays as the guard.
      - sign-off's equivalence check on r16 (fails before the stage, passes
-       after); the stage's log on r16 (2 of 9,893 pins found and moved back)
+       after); the stage's log on r16 (2 of 9,893 pins found and moved back);
+       the clock sources of r18's placed database against its tree stage
+       (the same 2 pins moved by the old hook, none by the new one on the
+       same placed database)
    * - R52
      - Six loops in the placement, tree and ECO scripts ordered odb objects
        with ``lsort -unique`` on their handles, whose text holds the

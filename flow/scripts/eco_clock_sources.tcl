@@ -5,13 +5,13 @@
 # buffer of their own. Such a move may change a pin's timing but never its
 # clock source: the first driver ahead of it that is neither a buffer nor an
 # inverter (the clock pad or a clock gate's GCLK), with the parity of the
-# inverters on the way. The host output branch takes every register within
-# two cells of the spi_miso and spi_irq pads, and through the scan-out muxes
-# that reaches the last register of a chain, which may sit behind a clock
-# gate (r16: the report queue's SRAM read register dout[14] and the
-# tracker's ctx_last[30] were moved off their gated clocks onto the free
-# clock, and sign-off's equivalence check found the first one's next state
-# changed).
+# inverters on the way. On r16 the host output branch took every register
+# within two cells of the spi_miso and spi_irq pads, and through the
+# scan-out muxes that reached the report queue's SRAM read register
+# dout[14] and the tracker's ctx_last[30], which sit behind clock gates.
+# Sign-off's equivalence check found the first one's next state changed.
+# The hook now moves only registers of the free tree, and this stage
+# guards every other move.
 #
 # CLOCK_SOURCES_STEP = write: the sources of ECO_INPUT go to CLOCK_SOURCES.
 # CLOCK_SOURCES_STEP = repair: each pin of ECO_INPUT whose source differs

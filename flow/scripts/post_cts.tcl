@@ -404,6 +404,10 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
   lappend early [list [lindex [split $inst_name .] end-1] $pins $::env(SRAM_CLOCK_LEAD) [$inst getBBox]]
 }
 
+# Only registers on the free tree move. Through the scan-out muxes the
+# search also reaches the last register of a chain, which may sit behind a
+# clock gate, and moving that one would drop its gate.
+set free_pins [lindex [walk_tree $clk_root] 1]
 set host_pins {}
 foreach port {spi_miso spi_irq} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
@@ -414,7 +418,7 @@ foreach port {spi_miso spi_irq} {
       }
       foreach register [driving_registers $pad_pin 2] {
         set clock_pin [$register findITerm CLK]
-        if {[$clock_pin getNet] ne "NULL" && [lsearch -exact $host_pins $clock_pin] < 0} {
+        if {[lsearch -exact $free_pins $clock_pin] >= 0 && [lsearch -exact $host_pins $clock_pin] < 0} {
           lappend host_pins $clock_pin
         }
       }
