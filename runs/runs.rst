@@ -319,3 +319,23 @@ area after the stage; utilization counts cells and macros over the core.
      - not run
      - as r15
      - r16.rst
+   * - r18
+     - b2dd2e7 (flow as bd8d955)
+     - ``make signoff`` from an empty build folder, stopped in the GDS fill
+     - -1.157 (``jtag_tdo``), -0.077 otherwise (ECO extraction)
+     - -0.077
+     - met after the ECO
+     - 0
+     - not read
+     - as r15
+     - r19.rst
+   * - r19
+     - 913a1f2
+     - ``make gds`` from an empty build folder, full sign-off (SIGNOFF OPEN) and own checks
+     - sign-off: -1.191 (``jtag_tdo``), every other path met
+     - sign-off: only ``jtag_tdo``
+     - sign-off: 0.032
+     - 0
+     - clean (sign-off)
+     - not read
+     - r19.rst

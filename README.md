@@ -186,6 +186,21 @@ hand-off view back with the tool that consumes it.
 
 ## Status
 
+Main at commit 913a1f2 (design review R51 and R52: the tree hook moves only
+free-tree registers, and the flow orders odb objects by name so that runs
+repeat) was built as r19 from an empty build folder with `make gds`, and
+its full sign-off ended as r16's did:
+
+    SIGNOFF OPEN kollam_tdoa (not signed off): 26 passed; open: routing, slack; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The two open items are the same pending rows (`jtag_tdo` now misses by
+1.191 ns, and the bond-pad `tool:` row). Equivalence passed with no clock
+pin moved by the clock-source stage, the ECO needed one round, and our own
+checks all passed. Sign-off and our own checks ran side by side, and r19
+ran beside r18, a rebuild of r16's flow from an empty folder (run record
+"Runs r18 and r19"). The targets table above, the layout picture and the
+hand-off views still come from r16; redoing them from r19 is open.
+
 Main mends seven defects at the ports (design review R44 to R50) on top of
 release 1.1's power batch, and its layout r16 is built and through the full
 sign-off (run record "Run r16"). The sign-off ended
@@ -217,8 +232,12 @@ empty build folder. A scout of main (commit 078a3cf) from an empty build
 folder to the tree stage, with the test command running beside it, gave
 synthesis and floorplan databases identical to r15's but a different global
 placement from its first iteration (tree stage: 905 hold buffers against
-846, WNS -1.229 ns against -1.240), so a rebuild of main differs from r16
-in detail (run record "Run r16", Scout r17).
+846, WNS -1.229 ns against -1.240). r18, the same flow alone on the
+machine but for r19, matched r15 byte for byte through placement, and its
+tree stage then differed because the hook sorted odb handles (R52, fixed
+in main). Global placement still differs when the cores are
+oversubscribed, as with the test command beside it (run records "Run r16",
+Scout r17, and "Runs r18 and r19").
 
 Version 1.0 is released as stated above and is not signed off (two pending
 items, as on r16). The closure work from r7 to r11 is told in the run
