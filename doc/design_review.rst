@@ -668,10 +668,10 @@ RTL before its fix.
 Open findings
 -------------
 
-One finding is still open on r16:
+One finding is still open on r19, the build of main:
 
-- R1 and R14: ``jtag_tdo`` misses by 1.157 ns in func and bist at the slow
-  corner (r11: 1.166 ns), since the two pad arcs alone exceed the 40% budget. Three
+- R1 and R14: ``jtag_tdo`` misses by 1.191 ns in func and bist at the slow
+  corner (r16: 1.157 ns, r11: 1.166 ns), since the two pad arcs alone exceed the 40% budget. Three
   attempts are recorded in the run record "jtag_tdo against its budget
   (three attempts)", and the miss stays on the pending list with that cause.
 
@@ -736,7 +736,9 @@ of the specification, and each is listed with its reason.
        on r16 within 0.29 ns (the bound that the tree stage's comment
        names, stricter than sign-off's) and the clock slew limit, and none
        gave more lead (run record "Run r16").
-     - the ECO's checks and sign-off's slack check on r16
+     - the ECO's checks and sign-off's slack check on r16; on r19, whose
+       hook moves only free-tree registers, func met at the ECO's start
+       and in sign-off
    * - At the reset CARRIER_GAIN, a tracked blink within a degree of the I
        or Q axis misses its SFD 8 and 10 times in 240 at 4 and 12 times the
        noise's sigma (quantizer threshold at twice the sigma), where the
