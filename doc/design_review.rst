@@ -191,9 +191,9 @@ items), as they did on r11, the build of release 1.0. The findings still open ar
      - open with R1. The run record "jtag_tdo against its budget" shows
        three attempts (pad cell, clock path, enable path) that all miss by
        1.16 ns or more on r2, because the clock pad's fall arc and the pad's
-       enable arc alone exceed the budget. On r16 the path reads -1.157 ns
-       (r11: -1.166 ns, r9: -1.147 ns, r7: -1.160 ns, where a tester runs TCK at 16.2 MHz at most into
-       3 pF)
+       enable arc alone exceed the budget. On r19, the build of main, the
+       path reads -1.191 ns (r16: -1.157 ns, r11: -1.166 ns, r9: -1.147 ns,
+       r7: -1.160 ns), so a tester runs TCK at 16.1 MHz at most into 3 pF
 
 Findings after the first full pass
 ----------------------------------
@@ -739,18 +739,37 @@ of the specification, and each is listed with its reason.
      - the ECO's checks and sign-off's slack check on r16; on r19, whose
        hook moves only free-tree registers, func met at the ECO's start
        and in sign-off
-   * - At the reset CARRIER_GAIN, a tracked blink within a degree of the I
-       or Q axis misses its SFD 8 and 10 times in 240 at 4 and 12 times the
-       noise's sigma (quantizer threshold at twice the sigma), where the
-       diagonal loses none. The loop moves f further on such a blink, the
-       rotated derotator table lowers thr of the silent SFD symbols (about
-       445 against 554 with the loop off) and their XI averages about +48,
-       so one of them is classed +1. More signal does not help.
+   * - A tracked blink within a degree of the I or Q axis loses SFDs that a
+       diagonal one keeps, and how many depends on the radio's pulse. With
+       a pulse confined to one sample, 146 and 124 of 240 miss at 4 and 12
+       times the noise's sigma with the quantizer threshold at twice the
+       sigma and the loop off (20 and 25 at the reset CARRIER_GAIN), and 207
+       to 240 with the threshold at the sigma, the reset GAIN window's own
+       level; over all phases at 12 times the sigma that is 2 to 8 and 36 to
+       39 of 240. With the model's Gaussian pulse of 0.5 samples rms, more
+       signal makes up for it with the loop off, but at the reset
+       CARRIER_GAIN 8 and 10 of 240 miss at 4 and 12 times the sigma
+       (threshold twice the sigma), where the diagonal loses none: the loop
+       moves f further on such a blink, the rotated derotator table lowers
+       thr of the silent SFD symbols (about 445 against 554 with the loop
+       off) and their XI averages about +48, so one of them is classed +1.
      - The behaviour is the specified one, and RTL and reference model
        agree on it. A change to the loop or to the class test would be a
        new release of the accumulator.
-     - ``python3 model/phase_sweep.py`` and ten bench cases (run record
-       "Blinks near the I or Q axis")
+     - ``python3 model/phase_sweep.py`` with ``--pulse-reach 0`` and
+       without, and twenty bench cases (run record "Blinks near the I or Q
+       axis")
+   * - The case bench reads the final contexts as soon as every expected
+       report is in and ``rx_enable`` is clear. When the last blink ends
+       without a report (a miss before the third, or a cold or acquiring
+       blink), its context update can land after that read, and the bench
+       fails on an RTL that wrote the model's words: three of the ten
+       near-axis cases with a pulse in one sample failed so, and a probe
+       showed each update written 17 to 21 us after the read.
+     - The bench is locked in this release. Every case that sign-off's
+       bench item runs passes.
+     - the near-axis cases and the probe (run record "Blinks near the I or
+       Q axis")
    * - A comment edit in the constraints reruns synthesis and every stage
        after it, since the constraints are part of the synthesis stage's
        inputs.

@@ -195,17 +195,17 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but in run r11 it takes 5.97 ns at the slow corner with a
-1.5 ns TCK edge (sign-off's -1.166 ns against the 4.8 ns budget; -1.157 ns on
-r16, the build of main), and
-6.17 ns with sign-off's 0.2 ns clock uncertainty. Of that, the ``jtag_tck``
-input pad takes 1.78 ns and the ``jtag_tdo`` pad 3.43 ns. The TCK period
-must therefore be at least ten times that::
+which fits 20 MHz, but on r19, the layout of main (commit 913a1f2), it takes
+5.99 ns at the slow corner with a 1.5 ns TCK edge (sign-off's slack is
+-1.191 ns against the 4.8 ns budget), and 6.19 ns with sign-off's 0.2 ns
+clock uncertainty. Of that, the ``jtag_tck`` input pad takes 1.78 ns and the
+``jtag_tdo`` pad 3.44 ns. The TCK period must therefore be at least ten times
+that::
 
-   T_tck >= 10 * (6.17 ns + 0.18 ns/pF * (C - 3 pF))
+   T_tck >= 10 * (6.19 ns + 0.18 ns/pF * (C - 3 pF))
 
-At 3 pF the period must be at least 61.7 ns, so TCK may run at most at
-16.2 MHz. At 10 pF it must be at least 74.3 ns, or 13.4 MHz.
+At 3 pF the period must be at least 61.9 ns, so TCK may run at most at
+16.1 MHz. At 10 pF it must be at least 74.5 ns, or 13.4 MHz.
 
 The radio outputs change only after a rising edge of ``fe_clk`` and are
 closed into 10 pF. A heavier radio load comes out of the radio's 13.0 ns in
@@ -478,14 +478,15 @@ them (run record "Hand-off views", Views from r11).
 Open items
 ==========
 
-The release build, run r11 (commit 07e7936, RTL of 39c6efc), is not
-signed off. Its sign-off run found setup met on every path but ``jtag_tdo``,
-hold met in every mode at both corners (worst 0.028 ns at the fast corner),
-every pin within its slew, capacitance and fanout limits, every clock pin
-within 150 ps at the typical corner, no antenna violation, DRC and LVS clean
-and every supply pin connected. Two items are left:
+The layout of main, run r19 (commit 913a1f2), is not signed off. Its
+sign-off run found setup met on every path but ``jtag_tdo``, hold met in
+every mode at every corner (worst 0.032 ns at the fast corner), every pin
+within its slew, capacitance and fanout limits, every clock pin within
+150 ps at the typical corner, no antenna violation, DRC and LVS clean and
+every supply pin connected. Two items are left, as on r11, the build of
+release 1.0:
 
-.. list-table:: Open items, run r11 (slow corner)
+.. list-table:: Open items, run r19 (slow corner)
    :header-rows: 1
    :widths: 26 30 44
 
@@ -493,14 +494,14 @@ and every supply pin connected. Two items are left:
      - figure
      - what it means outside the chip
    * - ``jtag_tdo``, pending
-     - -1.166 ns in func and bist on r11, -1.157 ns on r16
-     - TCK at most 16.2 MHz into 3 pF (see `Board loads`_).
+     - -1.191 ns in func and bist
+     - TCK at most 16.1 MHz into 3 pF (see `Board loads`_).
    * - signal layers
      - 40 ports on TopMetal2
      - None. Sign-off's layer check counts the signal ports on their bond
        pads and is listed as a fault of the tool. Our own check
-       (``make check-layers``) finds no signal wire above Metal5 on r11, in
-       0 of 53,262 nets.
+       (``make check-layers``) finds no signal wire above Metal5 on r19, in
+       0 of 52,724 nets.
 
 The capacitance miss of run r9 (``A_DOUT[2]`` of ``ctx_ram``, 65.38 fF
 against 64 fF) is gone. It came from the placement of the SRAM output

@@ -353,16 +353,39 @@ resets to 3.
 
 The template always lies on a quadrant diagonal, so XI depends on the blink's
 own carrier phase. A blink within a few degrees of the I or Q axis carries
-each pulse in one component of the 2-bit samples only, so its XI is about 0.6
-of a diagonal blink's (4 to 5 dB less) at any signal level. With the loop
-off, more signal makes up for it. At four times the noise's sigma, 2, 67 and
-199 of 240 such blinks miss their SFD with the radio's quantizer threshold at
-twice, once and half the sigma, and at twelve times the sigma none do. The
-carrier loop below takes no frequency error from that phase, only a gain that
-varies with it, but the class test keeps this loss. At the reset gain and a
-threshold of twice the sigma, 8 and 10 of 240 such blinks miss at four and
-twelve times the sigma, because the loop moves f on them and a silent SFD
-symbol is then classed +1 (run record "Blinks near the I or Q axis").
+each pulse in one component of the 2-bit samples only. Once that component
+clips at magnitude 3, more signal raises XI only through the part of each
+pulse that falls into the neighbouring samples, so what such a blink loses
+depends on the radio's pulse. The reset ``GAIN`` window (``GAIN_LO`` 400,
+``GAIN_HI`` 900) holds the radio's quantizer threshold at about 0.8 to 1.3
+times the noise's sigma while noise fills its windows. For single tracked blinks of 64 preamble symbols
+with f exact, 240 a setting:
+
+- With a pulse confined to one sample, XI on an axis is 0.5 to 0.6 of a
+  diagonal blink's, and more signal helps little. With the threshold at twice
+  the sigma and the loop off, 146 and 124 of 240 such blinks miss their SFD
+  at four and twelve times the sigma (64 at twenty times, with 40 preamble
+  symbols), and at the reset ``CARRIER_GAIN`` 20 and 25 miss. With the
+  threshold at the sigma nearly all miss: 237 to 240 with the loop off and
+  207 to 214 at the reset gain. Over all carrier phases at twelve times the
+  sigma, 2 to 8 of 240 blinks are lost with the threshold at twice the sigma
+  and 36 to 39 (about 15%) at the sigma, with the loop off or at the reset
+  gain.
+- With a Gaussian pulse of 0.5 samples rms, which puts 13.5% of a chip's
+  amplitude into each neighbouring sample, XI on an axis is 0.56 to 0.62 of
+  a diagonal blink's (4 to 5 dB less) at any signal level. With the loop off,
+  more signal makes up for it: at four times the sigma, 2, 67 and 199 of 240
+  such blinks miss with the threshold at twice, once and half the sigma, and
+  at twelve times the sigma none do. At the reset gain and a threshold of
+  twice the sigma, 8 and 10 of 240 miss at four and twelve times the sigma,
+  because the loop moves f on them and a silent SFD symbol is then classed
+  +1. Over all carrier phases at the sigma, 6 and 0 of 240 blinks are lost at
+  four and twelve times the sigma with the loop off, and 5 and 0 at the reset
+  gain.
+
+The carrier loop below takes no frequency error from that phase, only a gain
+that varies with it, but the class test keeps this loss (run record "Blinks
+near the I or Q axis").
 
 Carrier loop
 ------------
@@ -1455,10 +1478,10 @@ fall arc (0.68 to 0.89 ns with a fast edge), one inverter, clock-to-output
 3.15 ns) take about 4.6 ns, or 4.85 ns with the 5% derate. We use the 16 mA
 pad because the pad Liberty shows it faster than the 30 mA one at 3 pF
 (about 3.15 against 3.37 ns at the slow corner). This is the tightest path
-in the chip. On r16's routed layout it misses by 1.157 ns (run record
-"Run r16"; on r11, 1.166 ns, run record
-"Release run r11"), because the clock pad's fall arc at the 1.5 ns TCK edge
-takes 1.78 ns there and the output pad 3.43 ns into 3.25 pF. The run record
+in the chip. On r19, the routed layout of main, it misses by 1.191 ns (run
+record "Runs r18 and r19"; on r11, 1.166 ns, run record "Release run r11"),
+because the clock pad's fall arc at the 1.5 ns TCK edge takes 1.78 ns there
+and the output pad 3.44 ns into 3.25 pF. The run record
 "jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,
 clock path or enable path closes it.
 

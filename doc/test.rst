@@ -91,14 +91,13 @@ pins. Times count from the rising edge of the clock named.
 All pins are timed with a 0.3 to 1.5 ns edge at the pin and 3 pF on each
 output, except ``fe_gain`` and ``fe_rx_en``, which are timed into 10 pF.
 
-In run r11, the release build of commit 07e7936, ``jtag_tdo`` is valid
-1.166 ns too late for the JTAG window at the slow corner. It changes 5.97 ns
+On r19, the layout of main (commit 913a1f2), ``jtag_tdo`` is valid
+1.191 ns too late for the JTAG window at the slow corner. It changes 5.99 ns
 after the falling ``jtag_tck`` edge at the pin, with a 1.5 ns clock edge,
 where the window leaves 4.8 ns after the 0.2 ns clock uncertainty. Until that
-is closed, the tester must run TCK at 16 MHz or less (on r16, the build of
-main, the miss is 1.157 ns, inside the same limit), where the last 40% of
-the period starts 6.25 ns after the falling edge, which covers the 5.97 ns and
-the uncertainty. The limit for heavier loads is derived in the Kollam-TDOA
+is closed, the tester must run TCK at 16 MHz or less, where the last 40% of
+the period starts 6.25 ns after the falling edge, which covers the 5.99 ns
+and the uncertainty. The limit for heavier loads is derived in the Kollam-TDOA
 integration notes, Board loads.
 
 The three clocks are asynchronous in capture, as in functional mode, and the

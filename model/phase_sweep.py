@@ -25,6 +25,7 @@ PREAMBLE_FIRST = 3
 
 # name, chips over noise sigma, CARRIER_GAIN, preamble symbols,
 # phase in degrees from the nearest axis, spread either side in degrees
+# (0 and 45: any phase)
 SETTINGS = [
     ("axis, loop off", 4, 0, 64, 0, 1),
     ("4 deg off axis, loop off", 4, 0, 64, 4, 1),
@@ -40,6 +41,10 @@ SETTINGS = [
     ("diagonal, reset gain", 4, 512, 64, 45, 1),
     ("axis, reset gain", 12, 512, 64, 0, 1),
     ("diagonal, reset gain", 12, 512, 64, 45, 1),
+    ("any phase, loop off", 4, 0, 64, 0, 45),
+    ("any phase, reset gain", 4, 512, 64, 0, 45),
+    ("any phase, loop off", 12, 0, 64, 0, 45),
+    ("any phase, reset gain", 12, 512, 64, 0, 45),
 ]
 
 # Bench cases: name, quantizer threshold in sigmas, chips over sigma, CARRIER_GAIN, seed
@@ -123,7 +128,8 @@ def blink(job):
 
 
 def sweep(args):
-    print("%d blinks a setting, seed %d, f %d" % (args.blinks, args.seed, args.freq))
+    print("%d blinks a setting, seed %d, f %d, pulse reach %d samples"
+          % (args.blinks, args.seed, args.freq, radio.PULSE_REACH))
     print("%-9s %-26s %5s %4s %4s %9s %6s %5s %6s %6s %6s %5s %9s %10s"
           % ("threshold", "setting", "chips", "gain", "pre", "detected", "XI", "thr",
              "not +1", "silent", "signal", "max f", "silent XI", "silent thr"))
@@ -193,9 +199,16 @@ def main():
                         help="quantizer thresholds in noise sigmas")
     parser.add_argument("--freq", type=int, default=0,
                         help="f in word 7, in units of 2^-24 cycles a sample")
+    parser.add_argument("--pulse-reach", type=int, default=radio.PULSE_REACH,
+                        help="samples either side of a chip's arrival that its pulse reaches;"
+                        " 0 puts each chip into the one sample at its arrival")
     parser.add_argument("--cases", metavar="FOLDER",
                         help="write bench cases of 20 blinks on an axis there, for +test=case")
     args = parser.parse_args()
+    if args.pulse_reach < 0:
+        parser.error("--pulse-reach must be 0 or more")
+    # Set before the worker processes fork, so that every blink sees it
+    radio.PULSE_REACH = args.pulse_reach
     if args.cases:
         good = [write_case(*case, os.path.abspath(args.cases)) for case in CASES]
         return 0 if all(good) else 1
