@@ -30,9 +30,10 @@ items), as they did on r11, the build of release 1.0. The findings still open ar
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - open. Sign-off timing of r16 reads -1.157 ns in func and bist at
-       the slow corner (r11: -1.166 ns, r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the
-       row stands in the pending list.
+     - open. Sign-off timing of r19, the build of main, reads -1.191 ns
+       in func and bist at the slow corner (r16: -1.157 ns, r11: -1.166 ns,
+       r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the row stands in
+       the pending list.
        ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
        20 MHz, with scans paused in Pause-DR and Pause-IR
    * - R2
