@@ -511,8 +511,8 @@ commit 2eb2a10 searches eight rows at each step outward. The first sign-off
 of the r11 layout also found one clock pin over its limit, the lockup latch
 ``scan_lockup_0_0`` at 152.01 ps against 150 ps, because the clock tree had
 left it on an ``fe_clk`` trunk net. On r11 a stage after the ECO gave that
-latch a buffer of its own, and in the sign-off run above the slowest clock
-edge takes 40.5 ps at the typical corner. From release 1.1 the tree's hook
+latch a buffer of its own, and in r11's final sign-off run the latch's
+slowest clock edge takes 40.5 ps at the typical corner. From release 1.1 the tree's hook
 buffers such a pin itself (the Kollam-TDOA design review, R34).
 
 Two more things are open. The current and drop of the pad ring's ``IOVDD``
