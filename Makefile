@@ -18,8 +18,8 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,die_size.tcl pad_ring.tcl scan_swap.tcl macro_place.tcl channels.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS := $(addprefix flow/scripts/,pad_registers.tcl pad_registers_release.tcl scan_stitch.tcl place_repair.tcl flow_checks.tcl)
 CTS_SCRIPTS := $(addprefix flow/scripts/,cts_sinks.tcl post_cts.tcl cts_repair.tcl)
-ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl route_antennas.tcl route_hold.tcl)
-ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_tdo_path.tcl eco_timing.tcl eco_route.tcl)
+ROUTE_SCRIPTS := $(addprefix flow/scripts/,route_setup.tcl route_repair.tcl channels.tcl channel_diodes.tcl macro_diodes.tcl route_antennas.tcl route_hold.tcl)
+ECO_SCRIPTS := $(addprefix flow/scripts/,eco_extract.tcl eco_chains.tcl eco_drive.tcl eco_tdo_path.tcl eco_timing.tcl eco_route.tcl macro_diodes.tcl)
 CLOCK_SOURCE_SCRIPTS := flow/scripts/eco_clock_sources.tcl
 FINAL_SCRIPTS := flow/scripts/final_slack.tcl
 GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
@@ -27,7 +27,7 @@ GDS_SCRIPTS := flow/scripts/gds_fill.py scripts/density_map.py
 .PHONY: all synth floorplan place cts route eco clock-sources final gds signoff views \
   check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
   scan-chains four-state four-state-netlist four-state-case power power-cts power-case power-breakdown-case \
-  sources picture check-layers check-layers-case early clean FORCE
+  sources picture check-layers check-layers-case check-antennas check-antennas-case early clean FORCE
 all: place check-floorplan
 
 # Stage hashes. A stage is redone when the content of its own inputs changes,
@@ -304,6 +304,18 @@ check-layers-case:
 	$(call fails_with,1 of 2 nets have wires above Metal5,build/cases/layers.log, \
 	  python3 scripts/check_signal_layers.py tests/cases/signal_layers_broken.def)
 
+# Antenna ratios on the final layout, with each diode and driver credited
+# only from the metal that joins it to the gate. The kit's deck, which
+# sign-off runs, credits a diode anywhere on the net. About half an hour.
+check-antennas: $(RESULTS)/kollam_tdoa.gds
+	python3 scripts/check_antennas.py $< kollam_tdoa --work build/antenna --def $(RESULTS)/6_final.def
+
+check-antennas-case:
+	mkdir -p build/cases
+	python3 scripts/antenna_case.py build/cases/antenna_case.gds
+	$(call fails_with,on 1 nets: 1 nets above the limits,build/cases/antenna.log, \
+	  python3 scripts/check_antennas.py build/cases/antenna_case.gds antenna_case --work build/cases/antenna)
+
 # TopMetal2 lines beside wide ones, on the final layout
 check-tm2: $(RESULTS)/kollam_tdoa.gds
 	python3 scripts/check_tm2_spacing.py $<
@@ -400,7 +412,8 @@ signoff: $(RESULTS)/kollam_tdoa.gds
 
 OWN_CHECKS := check-floorplan check-floorplan-case check-clock-pins check-clock-pins-case check-tm2 check-tm2-case check-scan check-scan-case \
   four-state four-state-netlist four-state-case power power-case power-breakdown-case \
-  check-layers check-layers-case check-pinout check-pinout-case check-capture check-capture-case
+  check-layers check-layers-case check-pinout check-pinout-case check-capture check-capture-case \
+  check-antennas check-antennas-case
 
 clean:
 	rm -rf $(WORK_HOME) $(HASHES)

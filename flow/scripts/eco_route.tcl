@@ -19,6 +19,13 @@ foreach name $names {
     dict set nets $name $net
   }
 }
+
+# A buffer ahead of an SRAM pin takes the pin off its diode's net
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+foreach net [macro_diodes eco_diode] {
+  dict set nets [$net getName] $net
+}
+global_connect
 utl::info FLW 993 "[dict size $nets] changed nets to route"
 
 # Layers and capacities of the flow's own global route, which the database

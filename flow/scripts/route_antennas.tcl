@@ -7,6 +7,13 @@ source $::env(FLOW_SCRIPTS)/route_repair.tcl
 # Diodes beside the macro pins that face a channel
 source $::env(FLOW_SCRIPTS)/channel_diodes.tcl
 
+# Diodes beside every other SRAM pin and the cells that SRAM outputs drive
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+global_route -start_incremental
+macro_diodes macro_diode
+global_connect
+global_route -end_incremental
+
 # A ratio margin leaves room for the detours of detailed routing. Diodes
 # may go on held nets too (the radio pad nets and chains), which the database
 # refuses while they are held (ODB-0373).

@@ -41,8 +41,12 @@ foreach entry $short {
   $iterm connect $delayed
   incr mended
 }
-global_connect
 detailed_placement
+
+# A delay cell ahead of an SRAM pin takes the pin off its diode's net
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
+macro_diodes hold_diode
+global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
 utl::info FLW 981 "$mended register inputs got a delay cell for hold"
