@@ -515,13 +515,16 @@ def trace_text(blinks):
     return "\n".join(out) + "\n"
 
 
-def reported_again(rx, events):
-    """Problems if an enabled anchor has no arrival report after an event."""
+def reported_again(rx, events, starts):
+    """Problems if an enabled anchor that still blinks after an event is not reported after it.
+
+    starts holds the first preamble sample of each of the radio's blinks, by anchor.
+    """
     problems = []
     for event in events:
         after = 10 * getattr(event, "release_cycle", getattr(event, "cycle", 0))
         for anchor, ctx in enumerate(rx.context(a) for a in range(32)):
-            if not ctx.enable:
+            if not ctx.enable or all(start <= after for start in starts.get(anchor, ())):
                 continue
             if not any(b.anchor == anchor and b.outcome == "tracked" and b.detected
                        and b.start > after for b in rx.blinks):
@@ -647,7 +650,10 @@ def build(name, check_only=False, threads=2):
     # STATS2 and the contexts keep their final values up to that blink's
     # earliest possible decision.
     stable_until = (following[1].t_start + 9 * SYMBOL) // 10 if following else 0
-    problems += reported_again(rx, events)
+    lead = (case.plan.preamble_symbols + 8) * SYMBOL
+    starts = {anchor.index: [time - lead for _, time, _ in anchor.schedule()]
+              for anchor in case.plan.anchors}
+    problems += reported_again(rx, events, starts)
     problems += spacing_problems(rx)
     problems += event_problems(rx, events)
     first_start = min(b.t_start for b in rx.blinks)

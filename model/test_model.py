@@ -370,6 +370,18 @@ def test_case_checks_catch_bad_timing():
         assert gen_cases.event_problems(rx, [event])
 
 
+def test_report_after_event_check():
+    import gen_cases
+    from kollam_model.receiver import SoftReset
+    rx = smoke_run([])
+    tracked = [b for b in rx.blinks if b.outcome == "tracked"][0]
+    event = SoftReset(tracked.start // 10 + 10, tracked.start // 10 + 510)
+
+    # The anchor's last blink starts before the release, and a later one would need a report
+    assert not gen_cases.reported_again(rx, [event], {0: [tracked.start]})
+    assert gen_cases.reported_again(rx, [event], {0: [tracked.start, tracked.start + 100000]})
+
+
 def test_smoke_case_arrivals():
     import gen_cases
     rx, problems = gen_cases.build("smoke", check_only=True)
