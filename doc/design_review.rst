@@ -665,6 +665,21 @@ RTL before its fix.
        databases identical, class order and legalized wire length
        different); two tree stages with the new scripts (identical
        databases)
+   * - R53
+     - A soft reset that aborts a tracked blink is held long after the
+       abort, and the blink's miss update must still run and clear
+       ``cir_valid``. A sequencer that went idle instead would take the
+       blink as a late miss after the release, which gives the same context
+       words but leaves ``cir_valid`` set. The anchor's next detection sets
+       it again, so only a case that ends before that detection shows it.
+     - low
+     - The ``softreset`` case ends with a third soft reset, 20 symbols into
+       the preamble of anchor 2's last blink and held for 10 us. Anchor 2's
+       final context word 0 must read 0x00400415 (``cir_valid`` clear, one miss).
+     - ``+test=case +case=softreset`` on the RTL. With sign-off's mutant
+       that widens the sequencer's return to idle on a soft reset to every
+       state but ``S_MODULO``, the word reads 0x0040041d and the run fails.
+       The gate-level runs have not been repeated with the third reset
 
 Open findings
 -------------

@@ -279,7 +279,16 @@ def plan_softreset():
         assert_cycle = -(-(latest_arm + EVENT_MARGIN) // 10) + SOFT_RESET_TOLERANCE
         return SoftReset(assert_cycle, assert_cycle + SOFT_RESET_CYCLES)
 
-    plan.placements = [in_blink, between_blinks]
+    def in_last_blink(rx):
+        # Halfway through the preamble of anchor 2's last blink, so that the reset and
+        # its tolerance fall well inside the blink. The reset is held long past the
+        # abort, whose miss update must still run, and the case ends with anchor 2's
+        # cir_valid clear. A late miss after the release would keep it set.
+        blink = nth_blink(rx, 2, "tracked", 3)
+        assert_cycle = (blink.start + 20 * SYMBOL) // 10
+        return SoftReset(assert_cycle, assert_cycle + SOFT_RESET_CYCLES)
+
+    plan.placements = [in_blink, between_blinks, in_last_blink]
     return plan
 
 
