@@ -305,8 +305,9 @@ check-layers-case:
 	  python3 scripts/check_signal_layers.py tests/cases/signal_layers_broken.def)
 
 # Antenna ratios on the final layout, with each diode and driver credited
-# only from the metal that joins it to the gate. The kit's deck, which
-# sign-off runs, credits a diode anywhere on the net. About half an hour.
+# only from the metal that joins it to the gate. The kit's deck credits a
+# diode anywhere on the net, and sign-off's antenna check passed such nets
+# too. About half an hour.
 check-antennas: $(RESULTS)/kollam_tdoa.gds
 	python3 scripts/check_antennas.py $< kollam_tdoa --work build/antenna --def $(RESULTS)/6_final.def
 

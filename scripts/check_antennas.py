@@ -97,16 +97,20 @@ def instance_names(def_path):
 
 
 def owner(layout, top, names, point):
-    """The instance of the top cell that holds a point, as 'name (master)'."""
+    """The smallest instance of the top cell that holds a point, as 'name (master)'.
+
+    The seal ring and fill cells span the die, so the smallest box is the cell.
+    """
     probe = db.DBox(point, point)
-    for instance in top.each_overlapping_inst(probe):
-        box = instance.dbbox()
-        master = instance.cell.name
-        name = "?"
-        if names and master in names:
-            name = min(names[master], key=lambda entry: abs(entry[0] - box.left) + abs(entry[1] - box.bottom))[2]
-        return f"{name} ({master})"
-    return "top cell"
+    found = min(top.each_overlapping_inst(probe), key=lambda instance: instance.dbbox().area(), default=None)
+    if found is None:
+        return "top cell"
+    box = found.dbbox()
+    master = found.cell.name
+    name = "?"
+    if names and master in names:
+        name = min(names[master], key=lambda entry: abs(entry[0] - box.left) + abs(entry[1] - box.bottom))[2]
+    return f"{name} ({master})"
 
 
 def main():

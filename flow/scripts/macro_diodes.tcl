@@ -1,15 +1,14 @@
 # Antenna diodes beside the SRAMs' pins
 #
-# check_antennas knows an SRAM input's gate and its Metal2 stub from the LEF,
-# but not the rest of the macro's own wiring, which takes up to 41% of the
-# limit on the layout, and it credits a diode anywhere on the net. On the
-# layout a diode or driver protects a gate only from the metal that joins the
-# two, so a diode across a long route leaves the pin's side exposed. Every
-# SRAM input therefore gets a fixed sg13g2_antennanp on the nearest free site
-# beyond the macro's halo, and every cell input that an SRAM output drives
-# gets one beside it, unless the net has a diode there already. An input
-# driven by a tie cell within reach needs none, since its net is that short
-# jumper alone and the tie cell's own junction sits at its end.
+# On the layout a diode or driver protects a gate only from the metal that
+# joins the two, while the kit's deck credits a diode anywhere on the net,
+# and the router's check passed such nets too. An SRAM's own Metal2 already
+# takes up to 41% of the limit on an input. Every SRAM input therefore gets
+# a fixed sg13g2_antennanp on the nearest free site beyond the macro's halo,
+# and every cell input that an SRAM output drives gets one beside it, unless
+# the net has a diode there already. An input driven by a tie cell within
+# reach needs none, since its net is that short jumper alone and the tie
+# cell's own junction sits at its end.
 #
 # macro_diodes returns the nets that got a diode. Fill cells count as free
 # sites, and any under a new diode is removed.
