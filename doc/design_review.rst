@@ -8,7 +8,7 @@ and R10 to R14 on the plan once those were fixed. Every fix is now part of the
 Kollam-TDOA specification. The last column names the testbench runs by their
 plusargs and the sign-off reports that cover each finding, and each figure
 there names the run that made it. Every testbench run named passed in the
-full sign-off run on r16, the build of main, on the RTL and on the
+full sign-off run on r20, the build of main, on the RTL and on the
 synthesized and final netlists (17 of 17 bench runs, 24 of 24 gate-level
 items), as they did on r11, the build of release 1.0. The findings still open are listed at the end.
 
@@ -30,8 +30,8 @@ items), as they did on r11, the build of release 1.0. The findings still open ar
      - TDO and enable registers at the pad, clocked from the TCK pad through
        one inverter, with the scan mux ahead of them. Host and test outputs
        closed into 3 pF (about 4.85 ns).
-     - open. Sign-off timing of r19, the build of main, reads -1.191 ns
-       in func and bist at the slow corner (r16: -1.157 ns, r11: -1.166 ns,
+     - open. Sign-off timing of r20, the build of main, reads -1.187 ns
+       in func and bist at the slow corner (r19: -1.191 ns, r16: -1.157 ns, r11: -1.166 ns,
        r9: -1.147 ns, r7: -1.160 ns, r2: -1.181 ns), and the row stands in
        the pending list.
        ``+test=tap`` reads ``IDCODE``, ``BYPASS`` and the MBIST status at
@@ -192,8 +192,8 @@ items), as they did on r11, the build of release 1.0. The findings still open ar
      - open with R1. The run record "jtag_tdo against its budget" shows
        three attempts (pad cell, clock path, enable path) that all miss by
        1.16 ns or more on r2, because the clock pad's fall arc and the pad's
-       enable arc alone exceed the budget. On r19, the build of main, the
-       path reads -1.191 ns (r16: -1.157 ns, r11: -1.166 ns, r9: -1.147 ns,
+       enable arc alone exceed the budget. On r20, the build of main, the
+       path reads -1.187 ns (r19: -1.191 ns, r16: -1.157 ns, r11: -1.166 ns, r9: -1.147 ns,
        r7: -1.160 ns), so a tester runs TCK at 16.1 MHz at most into 3 pF
 
 Findings after the first full pass
@@ -559,10 +559,12 @@ are its findings. R41 to R43 are faults of release 1.0 found since.
 Defects at the ports
 --------------------
 
-Seven faults were shown at the ports of main after the RTL of release 1.1,
-each with inputs that the interface and the specification allow. R44 to R46
-lost or corrupted arrival data. Each has a testbench check that fails on the
-RTL before its fix.
+Seven faults (R44 to R50) were shown at the ports of main after the RTL of
+release 1.1, each with inputs that the interface and the specification
+allow. R44 to R46 lost or corrupted arrival data. Each has a testbench check
+that fails on the RTL before its fix. R51, R52 and R54 are faults of the
+flow found in the builds of that RTL, and R53 is a check that a surviving
+mutant showed to be missing.
 
 .. list-table::
    :header-rows: 1
@@ -676,18 +678,37 @@ RTL before its fix.
      - The ``softreset`` case ends with a third soft reset, 20 symbols into
        the preamble of anchor 2's last blink and held for 10 us. Anchor 2's
        final context word 0 must read 0x00400415 (``cir_valid`` clear, one miss).
-     - ``+test=case +case=softreset`` on the RTL. With sign-off's mutant
+     - ``+test=case +case=softreset`` on the RTL. With the mutant
        that widens the sequencer's return to idle on a soft reset to every
        state but ``S_MODULO``, the word reads 0x0040041d and the run fails.
-       The gate-level runs have not been repeated with the third reset
+       Sign-off's gate-level runs of r20 pass the case on the synthesized
+       and final netlists
+   * - R54
+     - Five SRAM input nets of a build of the flow before this fix broke the
+       antenna rule on the layout (cumulative ratios 220 to 265 against
+       200 on Metal3 and Metal4), while the router's check and sign-off's
+       antenna item passed. The kit's deck credits a diode joined anywhere
+       on the net, and on the layout a diode protects a gate only from the
+       metal that joins the two.
+     - high
+     - Every SRAM input without a diode within 100 um gets one on the
+       nearest free site beyond the halo, and every cell input that an
+       SRAM output drives gets one within 30 um, at global routing, after
+       the hold delay cells and in each ECO routing step. A strict copy of
+       the kit's deck, which credits a diode only from the layer that joins
+       it, runs on the final GDS (``make check-antennas``), and its case
+       (a diode joined only through Metal4) passes the kit's deck and
+       fails the check.
+     - ``make check-antennas`` on r20: no net above 220, two nets at 201
+       and 202 (run record "Run r20")
 
 Open findings
 -------------
 
-One finding is still open on r19, the build of main:
+One finding is still open on r20, the build of main:
 
-- R1 and R14: ``jtag_tdo`` misses by 1.191 ns in func and bist at the slow
-  corner (r16: 1.157 ns, r11: 1.166 ns), since the two pad arcs alone exceed the 40% budget. Three
+- R1 and R14: ``jtag_tdo`` misses by 1.187 ns in func and bist at the slow
+  corner (r19: 1.191 ns, r16: 1.157 ns, r11: 1.166 ns), since the two pad arcs alone exceed the 40% budget. Three
   attempts are recorded in the run record "jtag_tdo against its budget
   (three attempts)", and the miss stays on the pending list with that cause.
 
@@ -704,6 +725,20 @@ of the specification, and each is listed with its reason.
    * - weakness
      - reason it stays
      - shown by
+   * - Two nets of logic gates on r20 reach antenna ratios of 201 and 202
+       against 200 on the strict reading (``_49311_`` and ``_49359_``,
+       ``sg13g2_a22oi_1``), and three inputs that SRAM outputs drive found
+       no free site for a diode within 30 um (CIR0 read register
+       ``dout[24]``, ``dout[27]`` and ``dout[46]``).
+     - The two ratios are within the 220 that stands on this reading, and a
+       mend is another routing ECO. The three inputs show no ratio over 200.
+     - ``make check-antennas`` and the routing log of r20
+   * - Two ``make`` runs at once in one build folder rewrite the stage hash
+       files together, and one can then see a hash change that is not
+       there and rebuild the stage.
+     - Runs in one build folder are made one at a time. Checks that must
+       run beside a ``make`` are started as their own commands.
+     - r20 (run record "Run r20", Build)
    * - The chains are 1,221 flip-flops long, not the plan's 750, because the
        first-path store holds about 3,500 of the 9,700 flip-flops. A load
        takes 48.8 us at 25 MHz.

@@ -195,7 +195,7 @@ most at 7.9 MHz instead of 8.75 MHz.
 For JTAG the tester keeps 40% of the period on each side, and ``jtag_tdo``
 changes on the falling edge, so the chip has 10% of the period for its path
 from the ``jtag_tck`` pin. The specification estimates that path at 4.85 ns,
-which fits 20 MHz, but on r19, the layout of main (commit 913a1f2), it takes
+which fits 20 MHz, but on r19 (commit 913a1f2), it takes
 5.99 ns at the slow corner with a 1.5 ns TCK edge (sign-off's slack is
 -1.191 ns against the 4.8 ns budget), and 6.19 ns with sign-off's 0.2 ns
 clock uncertainty. Of that, the ``jtag_tck`` input pad takes 1.78 ns and the

@@ -1306,11 +1306,19 @@ and the read-modify-write loop and the read bus stay inside the channel. The
 front end sits in the south-west by its pads and feeds the channel from its
 west end. Macros keep a 40 um halo, and the stacked pairs a routing channel
 between them. Where a macro's pins face another macro across such a channel,
-the channel is four rows (15.12 um) wider than its two halos. Those nets run
+the channel is seven rows (26.46 um) wider than its two halos. Those nets run
 along the channel from its one open end, so the band of rows in its middle
 takes an antenna diode beside each input pin that faces it. Placement may use
 the rest of the band, and the SRAM output registers and the west pads' output
-registers stand there beside their pins. A CIR macro and an RPQ macro side by side need 784.48 + 702.83
+registers stand there beside their pins. Every other SRAM input gets its diode on
+the nearest free site beyond the halo, and every cell input that an SRAM
+output drives gets one beside it. On the layout a diode protects a gate
+only from the metal that joins the two, while the kit's deck credits a
+diode anywhere on the net and the router's check missed such nets as well. An SRAM's own Metal2
+already takes up to 41% of the limit of 200 on an input (``B_ADDR[7]`` of
+the two-port macro, 81.5 by its LEF).
+
+A CIR macro and an RPQ macro side by side need 784.48 + 702.83
 + 80 = 1,567 um with two halos between them, which sets the smallest core
 that this arrangement fits.
 
@@ -1478,8 +1486,8 @@ fall arc (0.68 to 0.89 ns with a fast edge), one inverter, clock-to-output
 3.15 ns) take about 4.6 ns, or 4.85 ns with the 5% derate. We use the 16 mA
 pad because the pad Liberty shows it faster than the 30 mA one at 3 pF
 (about 3.15 against 3.37 ns at the slow corner). This is the tightest path
-in the chip. On r19, the routed layout of main, it misses by 1.191 ns (run
-record "Runs r18 and r19"; on r11, 1.166 ns, run record "Release run r11"),
+in the chip. On r20, the routed layout of main, it misses by 1.187 ns (run
+record "Run r20"; on r19, 1.191 ns; on r11, 1.166 ns, run record "Release run r11"),
 because the clock pad's fall arc at the 1.5 ns TCK edge takes 1.78 ns there
 and the output pad 3.44 ns into 3.25 pF. The run record
 "jtag_tdo against its budget (three attempts)" shows on r2 that no pad cell,

@@ -91,7 +91,7 @@ pins. Times count from the rising edge of the clock named.
 All pins are timed with a 0.3 to 1.5 ns edge at the pin and 3 pF on each
 output, except ``fe_gain`` and ``fe_rx_en``, which are timed into 10 pF.
 
-On r19, the layout of main (commit 913a1f2), ``jtag_tdo`` is valid
+On r19 (commit 913a1f2), ``jtag_tdo`` is valid
 1.191 ns too late for the JTAG window at the slow corner. It changes 5.99 ns
 after the falling ``jtag_tck`` edge at the pin, with a 1.5 ns clock edge,
 where the window leaves 4.8 ns after the 0.2 ns clock uncertainty. Until that

@@ -339,3 +339,13 @@ area after the stage; utilization counts cells and macros over the core.
      - clean (sign-off)
      - not read
      - r19.rst
+   * - r20
+     - 2508348
+     - ``make gds`` from an empty build folder, full sign-off (SIGNOFF OPEN), own checks and the strict antenna check
+     - sign-off: -1.187 (``jtag_tdo``), every other path met
+     - sign-off: only ``jtag_tdo``
+     - sign-off: 0.030
+     - 0
+     - clean (sign-off)
+     - 60.4% after scan and repair
+     - r20.rst
