@@ -162,7 +162,7 @@ nets against 477), so its figures are r13's own.
 ## Running
 
 ```
-bash .ci/run        # the test command: bench, coverage and mutants, four-state simulation, flow through placement, early sign-off, floorplan check
+bash .ci/run        # the test command: bench, coverage and mutants, four-state simulation, antenna check case, flow through placement, early sign-off, floorplan check
 make gds            # synthesis to the filled GDS in build/, each stage redone when its inputs' content changes
 make signoff        # the GDS, then the full sign-off run and our own checks
 make eco            # the timing ECO on the routed database, one repair session per mode
